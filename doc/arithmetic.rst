@@ -52,6 +52,10 @@ Formats
      - 16
      - 2^-14
      - [-2, 2)
+   * - normalized channel ``P'`` (``P`` times 2^e)
+     - 16
+     - 2^-14
+     - [-0.5, 0.5)
    * - Gram matrix ``G``
      - 18
      - 2^-14
@@ -65,6 +69,10 @@ Formats
      - 2^-14
      - [2^-14, 8)
    * - reciprocal square root ``R``, inverse ``M``
+     - 18
+     - 2^-12
+     - [-32, 32)
+   * - partial sum ``T`` of the inverse
      - 18
      - 2^-12
      - [-32, 32)
@@ -101,17 +109,33 @@ When the predictor is on (``ctl_depth`` = 3)::
 
 Otherwise the channel passes through, ``P[u][a] = RND(H0[u][a], 1)``, and ``H1``, ``H2`` and the taps
 are not used. Unwritten history rows may then hold anything.
+The pass-through drops the input's least significant bit, since ``P`` has one more integer bit than
+``H``.
+
+Group normalization
+-------------------
+
+The group's predicted channel is scaled by a power of two so that its largest part fills the formats
+that follow. The exponent ``e`` is the largest integer from 0 to 13 for which every part ``x`` of every
+``P[u][a]`` satisfies ``-2^13 <= x * 2^e < 2^13``. Then::
+
+   P'[u][a] = P[u][a] << e
+   A        = min(alpha << 2e, 2^17 - 1)
+
+Scaling the channel by ``c`` and ``alpha`` by ``c^2`` scales the unnormalized weights by ``1/c``, which
+the column normalization removes, so the output ``Y`` keeps its meaning. With every part below 0.5 in
+magnitude, no Gram entry exceeds 4 before loading. All later steps use ``P'`` and ``A``.
 
 Gram matrix and loading
 -----------------------
 
 For ``i > j``::
 
-   G[i][j] = SAT18(RND(sum over a of P[i][a] * conj(P[j][a]), 14))
+   G[i][j] = SAT18(RND(sum over a of P'[i][a] * conj(P'[j][a]), 14))
 
 On the diagonal the imaginary part is 0 and::
 
-   G[i][i] = SAT18(RND(sum over a of |P[i][a]|^2, 14) + alpha)
+   G[i][i] = SAT18(RND(sum over a of |P'[i][a]|^2, 14) + A)
 
 Cholesky factor and reciprocal square roots
 --------------------------------------------
@@ -174,7 +198,7 @@ Weights
 
 For each antenna ``a`` and user ``u``::
 
-   W[a][u] = SAT18(RND(sum over i of conj(P[i][a]) * V[i][u], 12))
+   W[a][u] = SAT18(RND(sum over i of conj(P'[i][a]) * V[i][u], 12))
 
 Column normalization
 --------------------
@@ -192,8 +216,19 @@ scale 2^-14, and the final shift of 11 takes ``W * S`` from 2^-26 to 2^-15.
 Operating range and accuracy
 ----------------------------
 
-The formats are sized for channel elements whose RMS magnitude lies between 2^-6 and 2^-1 of full scale
-and for ``alpha`` up to about the mean Gram diagonal. Outside that range intermediate values saturate,
-which is defined and matched by the model but no longer tracks the double-precision result. The model's
-own check (``make model-check``) measures the error of ``Y`` against a double-precision calculation of
-the same formula; its figures are in the specification's accuracy section.
+The group normalization makes the result nearly independent of the channel's level, from full scale
+down to RMS levels of about 2^-8, below which the predicted channel itself keeps too few bits. The fixed formats after ``G`` are sized for ``alpha`` up to about the mean Gram diagonal
+and for channels whose smallest eigenvalue is not far below the mean. Outside that intermediate values
+saturate, which is defined and matched by the model but no longer tracks the double-precision result.
+
+Rank-deficient channels with ``alpha`` = 0 end in one of these defined outcomes:
+
+* a user whose channel is zero gets an all-zero weight column (``Q`` clamps at one LSB and ``W`` is 0),
+  and the other users are unaffected;
+* two users with identical channels can get a zero column, because their pivot clamps at one LSB and
+  the saturated reciprocal cancels;
+* users with proportional channels saturate ``Q`` and then ``Y``, so a column can carry up to 16 times
+  unit power.
+
+The model's own check (``make model-check``) measures the error of ``Y`` against a double-precision
+calculation of the same formula; its figures are in the specification's accuracy section.
