@@ -170,8 +170,8 @@ seed lookup and one Newton step.
    ``R = SAT18(RND(Y1, -k))`` for ``k < 0``.
 
 The product ``X * C[I]`` is computed on complex multiplier 0 with zero imaginary parts. A usable ``R``
-is available 6 cycles after ``D`` is registered (design review R1) and enters the operand registers of
-every multiplier in the next cycle.
+must be available within 9 cycles of ``D`` being registered (6 in the planned pipeline, design review
+R1), and it enters the operand registers of every multiplier in the next cycle.
 
 Inverse of the factor
 ---------------------

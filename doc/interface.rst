@@ -137,8 +137,8 @@ after a core reset is complete. Between passes ``wt_valid`` is low for at least 
 a bound pass takes effect at the next pass. A swap before the pass is bound (``wt_valid`` still low)
 gives the new set.
 
-The beamformer must end each pass that it has begun within 14,000 ``clk`` cycles (16.5 us) of its
-first word. The next frame's computation waits for a pass bound to the set that it will overwrite,
+The beamformer must end each pass that it has begun within 14,000 ``clk`` cycles (16.5 us), counted
+from the cycle in which ``wt_valid`` rises with word 0. The next frame's computation waits for a pass bound to the set that it will overwrite,
 so this bound keeps the turnaround within 30 us. A longer stall stretches the turnaround of the frame
 that waits by the excess, and loses no data.
 
@@ -243,8 +243,8 @@ The counters are 32 bits and wrap.
 
 ``STATUS``, ``FRAME_COUNT``, ``DROP_COUNT`` and ``TURNAROUND`` show the core's state with a lag of at most
 16 ``hclk`` cycles, and ``IRQ_STATUS`` bits are set within 16 ``hclk`` cycles of their event. While the
-core is in reset, ``STATUS`` reads ``CORE_RESET`` = 1 and every other field 0, and the three counters read
-0. ``ALPHA`` and ``CTRL.PRED_EN`` are copied to the core once per good frame, after its last beat. A
+core is in reset, ``STATUS`` reads ``CORE_RESET`` = 1 and every other field 0, and ``FRAME_COUNT``,
+``DROP_COUNT`` and ``TURNAROUND`` read 0. ``ALPHA`` and ``CTRL.PRED_EN`` are copied to the core once per good frame, after its last beat. A
 write that lands after the copy applies to the next frame.
 
 Taps memory
@@ -281,7 +281,8 @@ release on a ``clk`` edge. ``test_mode`` bypasses the synchronizer. ``ahb_hreset
    * - both resets
      - both of the above.
 
-Either reset must be held low for at least 16 ``hclk`` cycles (64 ns, 55 ``clk`` cycles). That covers
+Either reset must be held low for at least 16 ``hclk`` cycles (64 ns, 55 ``clk`` cycles), with both
+clocks running. That covers
 the core synchronizer and its two further flops (4 ``clk`` cycles), the two-flop synchronizers that carry
 each domain's reset state to the other (2 cycles of the receiving clock), and the three-flop event and
 handshake synchronizers that must be flushed on the far side (3 cycles of the receiving clock), with

@@ -1,0 +1,147 @@
+Integration notes
+=================
+
+Pukaki-PRC sits in the hub baseband SoC between the uplink channel estimator, which drives its sounding
+input, and the downlink beamformer, which reads its weights. It takes two asynchronous clocks, one reset
+for each, an AHB-Lite slave port on the fabric and the scan controls. The Interface page defines every
+port and register. This page collects what the integrator must provide and what the block expects of its
+neighbours.
+
+Placement and pins
+------------------
+
+The block is a hard macro of about 300 x 316 um. The sounding pins are on the west edge and the weight
+pins on the east edge, each group spread over about 60 um around the middle of its edge on M4 and M6. The
+AHB, test, clock and reset pins are on the north edge. Signals use M1 to M7 inside the block, and M8 and
+M9 carry its power mesh. The block's IR budget of 3% per rail assumes that the mesh is fed at the bump
+positions used in sign-off. Any drop in the SoC's own feed comes on top of it.
+
+Every port has its register next to its pin. The budgets below are the external delays the block is timed
+with, counted from the mean clock arrival at its registers, with the kit's LVT ``BUFx4`` as driver and a
+5 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - input and output delay
+   * - ``snd_*``
+     - func
+     - 590 ps
+   * - ``wt_*``
+     - func
+     - 470 ps
+   * - ``ahb_*``
+     - func
+     - 1.8 ns
+   * - every port
+     - shift
+     - 3 ns (30% of the 10 ns shift period)
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - setup uncertainty
+     - hold uncertainty
+   * - ``clk``
+     - 850 MHz
+     - 100 MHz
+     - 35 ps
+     - 8 ps
+   * - ``hclk``
+     - 250 MHz
+     - 100 MHz
+     - 120 ps
+     - 8 ps
+
+The two clocks are asynchronous and no phase relation is assumed. The SoC's jitter and the skew to the
+block's clock pins must fit within the uncertainties above. Both clocks must run while either reset is
+held, because the resets are cleared and released by clocked logic and their minimum length is counted in
+clock cycles.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - assertion
+     - release
+     - minimum length
+   * - ``rst_n`` (core)
+     - asynchronous
+     - asynchronous, synchronized inside. The core leaves reset 4 ``clk`` cycles later
+     - 16 ``hclk`` cycles (64 ns, 55 ``clk`` cycles)
+   * - ``ahb_hresetn`` (AHB)
+     - synchronous to ``hclk``
+     - synchronous to ``hclk``
+     - 16 ``hclk`` cycles
+
+``ahb_hresetn`` must be asserted and released synchronously to ``hclk``. The slave uses it without a
+synchronizer so that it can take a transfer in the first cycle after reset, and it is timed as an AHB
+input. The two resets are independent. Either may be applied alone in mid-traffic, and the Interface
+page, section "Clocks and resets", gives the outcome of each. With ``test_mode`` high, ``rst_n`` reaches
+the core flops directly, so the tester controls the core reset during shift.
+
+After a core reset, ``snd_ready`` stays low for 8 ``clk`` cycles, and no readout pass begins until the
+first weight set is complete.
+
+Handshakes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ready latency
+     - what the neighbour sees
+   * - sounding input
+     - zero
+     - ``snd_ready`` comes from a register. It is low during a core reset, from the last beat of a good
+       frame until its computation has ended, and while a partition cannot take a beat
+   * - weight output
+     - zero
+     - ``wt_ready`` acts on the output registers in the same cycle. A pass starts when the beamformer raises
+       ``wt_ready``, and ``wt_valid`` rises with word 0 two to four cycles later. Passes are separated by
+       at least one idle cycle
+   * - AHB-Lite registers
+     - zero wait states
+     - ``TAP_DATA`` accesses hold ``ahb_hreadyout`` low until the partition has served them. A transfer
+       other than a word, or a ``TAP_DATA`` access while the core is in reset, gets an ERROR response
+
+The interrupt ``ahb_irq`` is a level on ``hclk``, high while an enabled ``IRQ_STATUS`` bit is set.
+
+The beamformer must end every pass that it has begun within 14,000 ``clk`` cycles (16.5 us), counted from
+the cycle in which ``wt_valid`` rises with word 0. The next frame's computation waits for such a pass, so
+within this bound a weight set follows its last sounding beat within 30 us. A longer stall loses no data,
+but it stretches the turnaround of the waiting frame by the excess.
+
+Test
+----
+
+``scan_en`` and ``test_mode`` must be held low in functional operation. Scan is full mux-D in 19 chains
+that each stay within one clock. ``scan_in[4p+3:4p]`` and ``scan_out[4p+3:4p]`` pass through partition p,
+bits 16 and 17 are the top's ``clk`` chains and bit 18 its ``hclk`` chain. Both clocks shift at 100 MHz,
+and every clock gate is open while ``scan_en`` is high.
+
+Views delivered
+---------------
+
+The build delivers the following views:
+
+* the top GDS and its LEF abstract, and the routed partition abstract
+* Liberty timing views at SS and FF
+* the netlists of the frozen build and of the ECO build
+* SPEF, and the timing and IR reports at the updated RC
+* the constraints of the modes ``func`` and ``shift``
+
+The memories have a typical Liberty view only and are derated by 10% in every timing run. The timing of
+paths through them is therefore an estimate.
