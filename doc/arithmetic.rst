@@ -55,7 +55,7 @@ Formats
    * - normalized channel ``P'`` (``P`` times 2^e)
      - 16
      - 2^-14
-     - [-0.5, 0.5)
+     - [-0.5, 0.5), or ``P`` itself when e = 0
    * - Gram matrix ``G``
      - 18
      - 2^-14
@@ -117,14 +117,16 @@ Group normalization
 
 The group's predicted channel is scaled by a power of two so that its largest part fills the formats
 that follow. The exponent ``e`` is the largest integer from 0 to 13 for which every part ``x`` of every
-``P[u][a]`` satisfies ``-2^13 <= x * 2^e < 2^13``. Then::
+``P[u][a]`` satisfies ``-2^13 <= x * 2^e < 2^13``. A group with a part of 0.5 or more in magnitude fits
+no exponent and takes ``e`` = 0. Then::
 
    P'[u][a] = P[u][a] << e
    A        = min(alpha << 2e, 2^17 - 1)
 
 Scaling the channel by ``c`` and ``alpha`` by ``c^2`` scales the unnormalized weights by ``1/c``, which
-the column normalization removes, so the output ``Y`` keeps its meaning. With every part below 0.5 in
-magnitude, no Gram entry exceeds 4 before loading. All later steps use ``P'`` and ``A``.
+the column normalization removes, so the output ``Y`` keeps its meaning. When an exponent fits, every
+part is below 0.5 in magnitude and no Gram entry exceeds 4 before loading. All later steps use ``P'``
+and ``A``.
 
 Gram matrix and loading
 -----------------------
@@ -216,19 +218,20 @@ scale 2^-14, and the final shift of 11 takes ``W * S`` from 2^-26 to 2^-15.
 Operating range and accuracy
 ----------------------------
 
-The group normalization makes the result nearly independent of the channel's level, from full scale
-down to RMS levels of about 2^-8, below which the predicted channel itself keeps too few bits. The fixed formats after ``G`` are sized for ``alpha`` up to about the mean Gram diagonal
-and for channels whose smallest eigenvalue is not far below the mean. Outside that intermediate values
-saturate, which is defined and matched by the model but no longer tracks the double-precision result.
+The group normalization keeps the error of ``Y`` below -50 dB of a unit-power column for channel RMS
+levels from 2^-6 to 2^-1 of full scale. Below 2^-6 the predicted channel itself, rounded to 2^-14
+before the normalization, keeps too few bits, and the error rises by about 6 dB for each halving of the
+level (-38 dB at 2^-8). The fixed formats after ``G`` are sized for ``alpha`` up to about the mean Gram
+diagonal. Outside that range intermediate values saturate, which is defined and matched by the model
+but no longer tracks the double-precision result. The measured figures are in the specification's
+accuracy section.
 
-Rank-deficient channels with ``alpha`` = 0 end in one of these defined outcomes:
+Rank-deficient channels with ``alpha`` = 0 end in these defined outcomes.
 
-* a user whose channel is zero gets an all-zero weight column (``Q`` clamps at one LSB and ``W`` is 0),
-  and the other users are unaffected;
-* two users with identical channels can get a zero column, because their pivot clamps at one LSB and
-  the saturated reciprocal cancels;
-* users with proportional channels saturate ``Q`` and then ``Y``, so a column can carry up to 16 times
-  unit power.
-
-The model's own check (``make model-check``) measures the error of ``Y`` against a double-precision
-calculation of the same formula; its figures are in the specification's accuracy section.
+* A user whose channel is zero gets an all-zero weight column (``Q`` clamps at one LSB and ``W`` is 0).
+  The other users are unaffected.
+* Two users whose channels are equal, or differ by a factor of -1 or j, get columns that carry the
+  remainder of a cancellation, at up to about unit power and occasionally zero. The other users are
+  unaffected.
+* Users whose channels differ by another factor usually saturate ``Q`` and then ``Y``, so such a column
+  can carry up to 16 times unit power, and the other users' weights lose their accuracy.

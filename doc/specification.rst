@@ -506,20 +506,55 @@ logic cells.
 Accuracy
 --------
 
-The model check, run by ``make model-check``, compares the reference model's output weights with a
-double-precision calculation of the same formula. The error is counted in least significant bits of ``Y``
-(2^-15).
+The model check, run by ``make model-check``, compares the reference model's output weights with an
+independent double-precision calculation of the same formula, over 40 random groups per class (seed
+20231, Verilator). The table gives the RMS and the largest error of ``Y`` in LSB of 2^-15, and the RMS
+error relative to a unit-power column. The level is the RMS of the predicted channel, and "loaded" means
+``alpha`` equal to the mean Gram diagonal. Poppy draws other random numbers, and its figures differ by
+up to about 1.2 dB.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - value
-   * - largest error of ``Y``
-     - not yet run
-   * - RMS error of ``Y``
-     - not yet run
-   * - groups with a saturated intermediate value
-     - not yet run
-   * - groups checked
-     - not yet run
+   * - level
+     - pass-through, alpha = 0
+     - pass-through, loaded
+     - predicted, alpha = 0
+     - predicted, loaded
+   * - 2^-8
+     - 139.9 / 439 / -38.4 dB
+     - 99.3 / 301 / -41.3 dB
+     - 118.7 / 400 / -39.8 dB
+     - 81.5 / 213 / -43.1 dB
+   * - 2^-6
+     - 33.5 / 127 / -50.8 dB
+     - 27.6 / 73 / -52.5 dB
+     - 28.4 / 102 / -52.2 dB
+     - 23.3 / 59 / -53.9 dB
+   * - 2^-4
+     - 10.7 / 38 / -60.7 dB
+     - 11.5 / 38 / -60.1 dB
+     - 10.2 / 39 / -61.1 dB
+     - 10.9 / 40 / -60.5 dB
+   * - 2^-3
+     - 10.0 / 41 / -61.3 dB
+     - 10.6 / 32 / -60.8 dB
+     - 7.7 / 38 / -63.5 dB
+     - 10.4 / 38 / -60.9 dB
+   * - 2^-2
+     - 6.0 / 22 / -65.8 dB
+     - 11.0 / 35 / -60.5 dB
+     - 6.3 / 16 / -65.3 dB
+     - 11.5 / 39 / -60.1 dB
+   * - 2^-1
+     - 14.0 / 48 / -58.4 dB
+     - 39.1 / 113 / -49.4 dB
+     - 14.1 / 46 / -58.3 dB
+     - 40.4 / 132 / -49.2 dB
+
+Below 2^-6 the error grows because the predicted channel is rounded before the group normalization.
+At full scale with heavy loading it grows because groups with a part of 0.5 or more keep ``e`` = 0, and
+the inverse Gram matrix then holds only 7 to 8 significant bits. For rank-deficient channels with
+``alpha`` = 0 (levels 2^-5 to 2^-2), a zero user's column is exactly zero and the other users stay within
+37 LSB (-61.4 dB) of the three-user solution; with two equal users the others stay within 36 LSB; with
+users in proportion 1/2, ``Q`` saturated in every group and the other users were off by up to 2,753 LSB.
