@@ -110,13 +110,17 @@ A frame ends at the first beat with ``snd_last`` high. It is good when that beat
 A frame whose ``snd_last`` comes earlier is dropped at that beat. A frame that reaches 1,024 beats
 without ``snd_last`` is dropped, and its further beats are discarded up to and including the next
 beat with ``snd_last``. A dropped frame increments ``DROP_COUNT``, sets ``IRQ_STATUS.DROP`` and clears
-the history depth, so the next three good frames are computed without prediction.
+the history depth, so the next two good frames are computed without prediction and the third with it.
 
 ``snd_ready`` is low
 
 * while the core is in reset and for 8 cycles after the core reset is released,
 * from the last beat of a good frame until every partition has finished that frame's computation,
 * while a partition cannot take another beat.
+
+Because ``snd_ready`` is a register that the ``snd_`` pins do not feed, it also falls for single cycles
+at the end of a frame: it is high only every other cycle while beat 1,023 is awaited, and low for one
+cycle after a 1,024th beat without ``snd_last``. A source must not rely on it staying high.
 
 Weight output
 -------------
@@ -130,9 +134,13 @@ The readout streams the active weight set in passes of 512 words. Word ``4g + u`
 weights for group ``g``. Antenna ``a`` sits in bits ``[32a+31:32a]``, with I in the low 16 bits and Q in
 the high 16. ``wt_last`` marks word 511.
 
-A pass begins when the beamformer raises ``wt_ready``. The readout then binds the pass to the set that
-is active in the cycle it raises ``wt_valid`` with word 0, which is 2 to 4 cycles after it first sees
-``wt_ready`` high, and streams that set to the end of the pass. No pass begins before the first set
+A pass begins when the beamformer raises ``wt_ready``: the readout raises ``wt_valid`` with word 0 in
+the fourth cycle after the first cycle in which ``wt_ready`` is high at the pin, and binds the pass to the
+set that is active when it reads word 0. A swap that falls in those cycles is held off until
+``wt_valid`` has risen. ``wt_ready`` in the cycle that accepts word 511 does not begin a new pass; the
+next pass begins with the first cycle after it in which ``wt_ready`` is high. ``wt_ready`` also enables
+the bank reads in the same cycle, so that the readout streams one word a cycle through its two-entry skid
+buffer. No pass begins before the first set
 after a core reset is complete. Between passes ``wt_valid`` is low for at least one cycle. A swap during
 a bound pass takes effect at the next pass. A swap before the pass is bound (``wt_valid`` still low)
 gives the new set.
@@ -205,8 +213,8 @@ Register map
      - ``TAP_DATA``
      - RW
      - 
-     - a read returns the addressed lane, a write replaces it; either then increments ``TAP_ADDR``
-       by one (wrapping at 2,048)
+     - a read returns the addressed lane, a write replaces it; an access that ends with OKAY then
+       increments ``TAP_ADDR`` by one (wrapping at 2,048), one that ends with ERROR leaves it
    * - 0x018
      - ``FRAME_COUNT``
      - RO
@@ -238,7 +246,9 @@ Register map
      - 0
      - [1:0] enables for ``IRQ_STATUS``
 
-``ahb_irq`` is high while any enabled ``IRQ_STATUS`` bit is set, from the cycle after the bit is set.
+``ahb_irq`` is high while any enabled ``IRQ_STATUS`` bit is set, from the cycle in which the bit first
+reads 1. ``STATUS.BUSY`` is high from the last beat of a good frame to its swap. ``STATUS.DEPTH`` shows the
+history depth before ``CTRL.PRED_EN`` is applied.
 The counters are 32 bits and wrap.
 
 ``STATUS``, ``FRAME_COUNT``, ``DROP_COUNT`` and ``TURNAROUND`` show the core's state with a lag of at most

@@ -292,7 +292,7 @@ a signal enters a clock at an arbitrary phase.
      - 3 ``clk``
      - 3.5 ns
    * -
-     - core end cleared, tap request to the partition withdrawn through the top and partition registers
+     - core end cleared; a tap access already on the partition's tap port is finished there and not acknowledged
      - 2 ``clk``
      - 2.4 ns
    * -
