@@ -510,7 +510,7 @@ The model check, run by ``make model-check``, compares the reference model's out
 independent double-precision calculation of the same formula, over 40 random groups per class (seed
 20231, Verilator). The table gives the RMS and the largest error of ``Y`` in LSB of 2^-15, and the RMS
 error relative to a unit-power column. The level is the RMS of the predicted channel, and "loaded" means
-``alpha`` equal to the mean Gram diagonal. Poppy draws other random numbers, and its figures differ by
+``alpha`` equal to the mean Gram diagonal. The four-state simulator draws other random numbers, and its figures differ by
 up to about 1.2 dB.
 
 .. list-table::

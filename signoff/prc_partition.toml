@@ -1,0 +1,49 @@
+# prc_partition: the tone-group partition, hardened once and placed four times at the top
+include = "signoff/prc_partition.limits.toml"
+design = "designs/prc_partition.json"
+
+[files]
+synth = "build/flow/prc_partition/synth.v"
+def = "build/flow/prc_partition/final.def"
+gds = "build/flow/prc_partition/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/prc_partition.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/prc_partition.sdc"]
+
+# Port budgets: every port meets a top-level register in the channel beside the partition, so each side
+# starts with half the period. The scan ports go on to the tester, which allows 30% of the shift period.
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in*", "scan_out*"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# Memories: the kit's views, with our own models in place of the shipped ones
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/ram/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["model/ram/fakeram7_64x256.sv"]
+
+# Scan: the RTL declares the scan ports with the outputs tied low; the layout swaps in scan flops and
+# stitches the chains, so functional mode holds scan_en low and the scan outputs are not compared.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after the floorplan"
