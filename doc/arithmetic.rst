@@ -24,7 +24,7 @@ parts alike unless the text says otherwise.
    Negates the imaginary part.
 
 Products are exact: an 18-bit by 18-bit complex product has 37-bit parts. Sums of products are
-exact; 44-bit accumulators never overflow for any input.
+exact. No sum reaches 2^39 for any input, so 40-bit accumulators never overflow.
 
 Formats
 -------

@@ -47,7 +47,7 @@ module prc_channel_writer (
         assign memory_write[memory] = write;
         assign memory_address[memory] = write ? beat_index[7:0] : read_address[memory];
 
-        assert property (@(posedge clk) disable iff (reset) !(write && read[memory]))
+        assert property (@(posedge clk) disable iff (reset !== 1'b0) !(write && read[memory]))
         else $error("history memory %0d written and read in one cycle", memory);
     end
 

@@ -33,7 +33,7 @@ module prc_cmult
     output logic signed [17:0]  write_re,
     output logic signed [17:0]  write_im,
 
-    // result register, for the bypasses and the pivot
+    // result register, for the bypasses and the group exponent
     output logic signed [17:0]  result_re,
     output logic signed [17:0]  result_im,
     output tag_t                result_tag,
@@ -46,7 +46,7 @@ module prc_cmult
     logic signed [17:0] b_im;
     stage_t             stage_m1;
 
-    // half products of the first operand with each 6-bit third of the second
+    // partial products of the first operand with each 6-bit third of the second
     logic signed [23:0] rr_part [3];
     logic signed [23:0] ii_part [3];
     logic signed [23:0] ri_part [3];

@@ -207,7 +207,7 @@ module prc_operand_select
     end
 
     // the schedule holds its issue for the cycle that the Newton operands take
-    assert property (@(posedge clk) disable iff (reset) !(NEWTON && newton_valid && stage.valid))
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) !(NEWTON && newton_valid && stage.valid))
     else $error("Newton operands and a product in one cycle");
 
     always_comb begin

@@ -1,9 +1,9 @@
 // Reciprocal square root of the pivots and column powers: one seed lookup and one Newton step whose
-// product runs on multiplier 0. A pivot is taken from the result register of the multiplier that
-// rounded it; with several waiting, the lowest multiplier goes first and the schedule holds its issue
-// for that cycle, so that multiplier 0's operand registers are free for the Newton operands in the next.
-// The result is written to the diagonal of the work registers 6 cycles after the pivot is taken and is
-// offered to every multiplier's final select in the same cycle.
+// product runs on multiplier 0. Each multiplier rounds its pivots into a pivot register of its own; with
+// several waiting, the lowest multiplier's is taken first, and the schedule holds its issue in that cycle
+// so that multiplier 0's operand registers are free for the Newton operands in the next. The result is
+// written to the diagonal of the work registers 6 cycles after the pivot is taken and is offered to
+// every multiplier's final select in the same cycle.
 module prc_rsqrt
     import prc_partition_pkg::*;
 #(
@@ -12,7 +12,7 @@ module prc_rsqrt
     input  logic                clk,
     input  logic                reset,
 
-    // pivots, as rounded into the multipliers' result registers
+    // pivots, as the multipliers round them
     input  logic [NUM_CMULT-1:0] pivot_write,
     input  logic signed [17:0]  pivot_value [NUM_CMULT],
     input  logic [4:0]          pivot_index [NUM_CMULT],
@@ -91,7 +91,7 @@ module prc_rsqrt
         return 16'((y0 * y0 * y0 + 1024) >>> 11);
     endfunction
 
-    // waiting pivots; a multiplier writes its next result only after its pivot has been taken
+    // pivot registers; a multiplier rounds its next pivot only after this one has been taken
     assign taken = waiting & ~(waiting - 1'b1);
     assign take = |waiting;
 
@@ -110,6 +110,9 @@ module prc_rsqrt
                 index_held[m] <= pivot_index[m][1:0];
             end
         end
+
+        assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pivot_write[m] && waiting[m] && !taken[m]))
+        else $error("pivot of multiplier %0d overwritten before it was taken", m);
     end
 
     always_comb begin
@@ -281,7 +284,7 @@ module prc_rsqrt
     // looks back from 10 edges after the pivot's register was loaded, over every edge at which the
     // reciprocal register may have shown the result, from 2 to 10 edges after it.
     for (genvar m = 0; m < NUM_CMULT; m++) begin : g_latency
-        assert property (@(posedge clk) disable iff (reset)
+        assert property (@(posedge clk) disable iff (reset !== 1'b0)
             $past(pivot_write[m], 10) |->
                 (result_valid && (result_index == $past(pivot_index[m][1:0], 10)))
                 || ($past(result_valid, 1) && ($past(result_index, 1) == $past(pivot_index[m][1:0], 10)))

@@ -578,7 +578,7 @@ module prc_schedule
     end
 
     // the prediction cannot wait, and no reciprocal is under way while it runs
-    assert property (@(posedge clk) disable iff (reset) !((phase == PREDICT) && (cycle >= 0) && take))
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) !((phase == PREDICT) && (cycle >= 0) && take))
     else $error("reciprocal square root during the prediction");
 
     assign channel_antenna = (phase == WEIGHT) ? 3'(int'(round) / USER_GROUPS) : part;

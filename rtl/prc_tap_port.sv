@@ -107,7 +107,7 @@ module prc_tap_port (
         end
     end
 
-    assert property (@(posedge clk) disable iff (reset) !(read && busy))
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) !(read && busy))
     else $error("taps memory read by the schedule during an access");
 
 endmodule

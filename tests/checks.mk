@@ -1,0 +1,43 @@
+# Checks of the function: the model against double precision, the bench under both simulators and
+# sign-off's function checks at both levels
+
+BENCH_FILES = $(shell python3 -c "import json; d=json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+BENCH_RUNS = $(shell python3 -c "import json; [print(r.replace(' ', ',')) for r in json.load(open('design.json'))['bench']['plusargs']]")
+SIM_MODELS = model/cells/ICGx1_ASAP7_75t_L.sv model/ram/fakeram7_256x256.sv model/ram/fakeram_256x128.sv model/ram/fakeram7_64x256.sv
+SIGNOFF_JOBS ?= 4
+
+.PHONY: model-check bench-verilator bench-four-state function mutants ci
+
+# Reference model against an independent double-precision calculation, in both simulators
+model-check:
+	mkdir -p build/model-check
+	verilator --binary --timing -fno-inline-funcs-eager --unroll-count 1 --top-module prc_model_check \
+		--Mdir build/model-check/obj --build-jobs 2 model/prc_model_pkg.sv model/prc_model_check.sv \
+		> build/model-check/build.log 2>&1 || (tail -20 build/model-check/build.log; exit 1)
+	build/model-check/obj/Vprc_model_check > build/model-check/two_state.log 2>&1 || (tail -20 build/model-check/two_state.log; exit 1)
+	@grep "prc_model_check:" build/model-check/two_state.log
+	$(SIMULATOR) model/prc_model_pkg.sv model/prc_model_check.sv --top prc_model_check \
+		> build/model-check/four_state.log 2>&1 || (tail -20 build/model-check/four_state.log; exit 1)
+	@tail -1 build/model-check/four_state.log
+
+# Every bench run in the four-state simulator; each run's last line must be BENCH PASS
+bench-four-state:
+	mkdir -p build/bench-four-state
+	@status=0; for run in $(BENCH_RUNS); do \
+		args=$$(echo $$run | tr ',' ' '); \
+		$(SIMULATOR) -Itb $(SIM_MODELS) $(BENCH_FILES) --top prc_tb --seed 1 $$args +period_ns=1.176 \
+			> build/bench-four-state/$$run.log 2>&1; \
+		last=$$(tail -1 build/bench-four-state/$$run.log); \
+		if [ "$$last" = "BENCH PASS" ]; then echo "PASS $$run"; else echo "FAIL $$run: $$last"; status=1; fi; \
+	done; exit $$status
+
+# Sign-off's lock, design and bench checks at both levels, each in its own folder
+function:
+	signoff run signoff/prc_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/function_top
+	signoff run signoff/prc_partition.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/function_partition
+
+mutants:
+	signoff run signoff/prc_top.toml -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/mutants_top
+
+# Continuous integration: the test command of the README
+ci: model-check function mutants ci-flow
