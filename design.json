@@ -79,6 +79,7 @@
  "spec": "doc/specification.rst",
  "model": "model/prc_model_pkg.sv",
  "macros": [
+  "prc_partition",
   "fakeram7_256x256",
   "fakeram_256x128",
   "fakeram7_64x256"

@@ -2,7 +2,6 @@
  "top": "prc_partition",
  "files": [
   "rtl/prc_clock_gate.sv",
-  "rtl/prc_sync.sv",
   "rtl/prc_sram_256x128.sv",
   "rtl/prc_sram_64x256.sv",
   "rtl/prc_partition_pkg.sv",
