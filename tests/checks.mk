@@ -6,7 +6,7 @@ BENCH_RUNS = $(shell python3 -c "import json; [print(r.replace(' ', ',')) for r 
 SIM_MODELS = model/cells/ICGx1_ASAP7_75t_L.sv model/ram/fakeram7_256x256.sv model/ram/fakeram_256x128.sv model/ram/fakeram7_64x256.sv
 SIGNOFF_JOBS ?= 4
 
-.PHONY: model-check bench-verilator bench-four-state function mutants ci
+.PHONY: model-check bench-four-state function mutants ci sizing
 
 # Reference model against an independent double-precision calculation, in both simulators
 model-check:
@@ -41,3 +41,20 @@ mutants:
 
 # Continuous integration: the test command of the README
 ci: model-check function mutants ci-flow
+
+# Sizing trial: the partition synthesized with each multiplier count, from a copy of the RTL whose
+# NUM_CMULT default is changed (the design itself is instantiated without parameter overrides)
+SIZING = build/sizing
+sizing:
+	@for count in 1 2 3; do \
+		mkdir -p $(SIZING)/cmult$$count/rtl; \
+		for file in $(PARTITION_FILES); do \
+			sed "s/parameter int NUM_CMULT = [0-9]/parameter int NUM_CMULT = $$count/" $$file > $(SIZING)/cmult$$count/$$file; \
+		done; \
+		files=$$(for file in $(PARTITION_FILES); do printf '%s ' $(SIZING)/cmult$$count/$$file; done); \
+		SYNTH_TOP=prc_partition SYNTH_OUT=$(SIZING)/cmult$$count SYNTH_SDC=constraints/prc_partition.sdc SYNTH_FILES="$$files" \
+		SYNTH_LIBS="$(CELL_LIBS_SS) $(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" \
+		SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" SYNTH_WIRE_RC=$(WIRE_RC) \
+		$(SYNTHESIS) > $(SIZING)/cmult$$count/synth.log 2>&1 || { tail -20 $(SIZING)/cmult$$count/synth.log; exit 1; }; \
+		echo "NUM_CMULT=$$count $$(grep -E '^(cells|registers|area)' $(SIZING)/cmult$$count/synth_results.txt | tr '\n' ' ')"; \
+	done

@@ -1,0 +1,45 @@
+Runs
+====
+
+One row for each run that decided something. Figures are at SS (0.63 V, 100 C) in func unless a record
+says otherwise. Hold is not timed before the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC count
+     - area (um2)
+   * - `sizing <sizing.rst>`_
+     - ``bdf988f``
+     - synthesis of the partition with 1, 2 and 3 multipliers
+     -
+     -
+     -
+     -
+     -
+     - 8,348 / 9,328 / 10,530 (cells and macros)
+   * - `placement-1 <placement-1.rst>`_, partition
+     - ``bdf988f``
+     - global placement and global route
+     - +87.6
+     - 0
+     - not timed
+     - 0
+     - not run
+     - 10,167 placed (60% of the core)
+   * - `placement-1 <placement-1.rst>`_, top
+     - ``bdf988f``
+     - global placement and global route
+     - +27.5
+     - 0
+     - not timed
+     - 0
+     - not run
+     - 84,108 placed
