@@ -84,9 +84,15 @@ module prc_tap_port (
 
     assign lane = memory_rdata[32 * request_addr[2:0] +: 32];
 
+    // lane replaced by constant selects, one per lane
     always_comb begin
-        memory_data = memory_rdata;
-        memory_data[32 * request_addr[2:0] +: 32] = request_data;
+        for (int position = 0; position < 8; position++) begin
+            if (request_addr[2:0] == 3'(position)) begin
+                memory_data[32 * position +: 32] = request_data;
+            end else begin
+                memory_data[32 * position +: 32] = memory_rdata[32 * position +: 32];
+            end
+        end
     end
 
     assign memory_enable = read || (state == READ) || ((state == MERGE) && request_write);

@@ -72,8 +72,10 @@ module prc_weight_writer (
 
     // output weights are 16-bit parts, I low and Q high; the register holds while it is sent
     always_ff @(posedge clk) begin
-        if (sending && !complete && !wr_valid) begin
-            wr_data[32 * lane +: 32] <= {column_im[half[2:1]][15:0], column_re[half[2:1]][15:0]};
+        for (int position = 0; position < 4; position++) begin
+            if (sending && !complete && !wr_valid && (lane == 2'(position))) begin
+                wr_data[32 * position +: 32] <= {column_im[half[2:1]][15:0], column_re[half[2:1]][15:0]};
+            end
         end
     end
 
