@@ -40,6 +40,11 @@ model = ["model/ram/fakeram_256x128.sv"]
 name = "fakeram7_64x256"
 model = ["model/ram/fakeram7_64x256.sv"]
 
+# The weight banks are not in the partition, but its bench runs the whole top around dut.u_partition0
+[[macro]]
+name = "fakeram7_256x256"
+model = ["model/ram/fakeram7_256x256.sv"]
+
 # Scan: the RTL declares the scan ports with the outputs tied low; the layout swaps in scan flops and
 # stitches the chains, so functional mode holds scan_en low and the scan outputs are not compared.
 [[inserted]]
