@@ -67,8 +67,8 @@ Review of the plan
      - medium
      - Either reset clears both ends of every crossing. The reset state crosses in 2 flops against 3 for
        events, held data is not reset, and a dropped request writes nothing.
-     - bench runs ``test=reset_core``, ``test=reset_ahb`` and ``test=reset_sweep`` (each reset in every
-       cycle of a tap and a status transfer)
+     - bench runs ``test=reset_core``, ``test=reset_ahb``, ``test=reset_both`` and ``test=sweep_tap``
+       (each reset in every cycle of a tap transfer)
    * - R7
      - With a synchronizer on ``ahb_hresetn``, the slave was still in reset when the master's first NONSEQ
        address phase was sampled, and the write was lost with an OKAY response.
@@ -83,7 +83,8 @@ Review of the plan
      - medium
      - A dropped frame clears the history depth, and the predictor passes ``H0`` through until three
        consecutive good frames are held.
-     - bench runs ``test=malformed`` (the next three weight sets compared) and ``test=first_frames``
+     - bench run ``test=malformed`` (the next three weight sets compared), and the first three frames
+       after reset in ``test=workload`` and ``test=reset_core``
    * - R9
      - A history memory has 267 signal pins on one edge and blocks M1 to M4. A 6 um channel holds 166 M3
        and 125 M5 tracks, about 212 after the router's adjustment, which left 55 nets without a track.
@@ -147,7 +148,8 @@ specification.
      - medium
      - Two plain flops after the synchronizer make the assertion synchronous. Their two cycles are counted
        in the reset's minimum length.
-     - bench run ``test=reset_sweep``
+     - bench runs ``test=sweep_tap`` and ``test=sweep_copy_core`` (the core reset in every cycle of a tap
+       transfer and of a configuration copy)
    * - D
      - An AHB reset between the core's configuration request and its acknowledge cleared the AHB end of
        the copy, and the sequencer waited for an acknowledge that never came. No weight set followed
@@ -155,7 +157,7 @@ specification.
      - high
      - The sequencer continues with the last configuration it copied, or with the reset values if there
        was none, and computes the frame.
-     - bench run ``test=reset_sweep``
+     - bench run ``test=sweep_copy_ahb`` (the AHB reset in every cycle of the copy)
    * - E
      - Nothing kept the frozen build's count of SLVT xp33 AND-OR-invert and OR-AND-invert cells and SLVT
        flops low. Above 4% of a level's instances, the ECO's swaps alone would break its change limit
@@ -163,4 +165,5 @@ specification.
      - medium
      - The cells are counted at each level from the first synthesis on, and before the freeze those with
        slack are moved to LVT until they are at most 2% of the instances.
-     - the flow's cell report at each level, recorded in the run table
+     - the cell count of each level's synthesis in the run records; the flow uses LVT cells only so far,
+       so the count is 0 at both levels

@@ -49,3 +49,6 @@ can fill, with 6.7% of the die above 100%. The top's tightest area is at (191.5,
 
 Not run here: clock tree, hold timing, routing and any sign-off check beyond the constraints of the early
 run.
+
+Cells that the later kit update bans (the xp33 drives of SLVT AND-OR-invert and OR-AND-invert cells, and
+SLVT flops): none at either level, since the flow offers synthesis and repair LVT cells only.
