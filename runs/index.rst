@@ -43,3 +43,12 @@ says otherwise. Hold is not timed before the clock tree.
      - 0
      - not run
      - 84,108 placed
+   * - `bench-1 <bench-1.rst>`_
+     - ``60091a7``
+     - bench at both levels; mutants at the top 24 of 30 and 19 of 20 (fail)
+     -
+     -
+     -
+     -
+     -
+     - turnaround 9,287 cycles
