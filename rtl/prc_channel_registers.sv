@@ -101,10 +101,10 @@ module prc_channel_registers
 
     // loading: alpha times 4^e, clamped to 17 bits
     always_comb begin
-        if ((32'(alpha) << (2 * exponent)) > 32'd131071) begin
+        if ((48'(alpha) << (2 * exponent)) > 48'd131071) begin
             loading_next = 17'd131071;
         end else begin
-            loading_next = 17'(32'(alpha) << (2 * exponent));
+            loading_next = 17'(48'(alpha) << (2 * exponent));
         end
     end
 
