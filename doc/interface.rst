@@ -170,7 +170,8 @@ Accesses to ``TAP_DATA`` reach a partition's taps memory over a request and ackn
 ``ahb_hreadyout`` is low from the first data-phase cycle until the access completes, because the address
 and control are decoded ahead of the ``ahb_hreadyout`` register. The access then ends with OKAY, or
 with the two-cycle ERROR response if the core is in reset when the access is decoded or enters reset
-before it completes. ``ERROR_COUNT`` counts every ERROR response.
+before it completes. ``ERROR_COUNT`` counts every ERROR response. ``ahb_hrdata`` changes only during the data phase
+of a read, and holds its value in every other cycle.
 
 Register map
 ~~~~~~~~~~~~
