@@ -52,3 +52,30 @@ says otherwise. Hold is not timed before the clock tree.
      -
      -
      - turnaround 9,287 cycles
+   * - `route-1 <route-1.rst>`_, partition
+     - ``e8f9999``
+     - detailed route, extraction, GDS and views (the flow's own figures)
+     - +99.8
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0 router violations
+     - 10,422 placed (62% of the core)
+   * - `route-1 <route-1.rst>`_, top
+     - ``e8f9999``
+     - detailed route, extraction and GDS with four partitions (the flow's own figures)
+     - +206.1
+     - 0
+     - +3.5 (FF, hclk)
+     - 0
+     - 0 router violations
+     - 85,016 placed
+   * - `bench-2 <bench-2.rst>`_
+     - ``e732a06``
+     - bench at both levels; mutants at the top 26 of 30 and 19 of 20 (pass)
+     -
+     -
+     -
+     -
+     -
+     - turnaround 9,287 cycles
