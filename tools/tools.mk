@@ -8,6 +8,9 @@ SYNTHESIS = gatesyn tools/synth.tcl
 # Place and route: laypnr runs one stage script of flow/ and exits
 LAYOUT = laypnr -no_splash -threads $(THREADS) -exit
 
+# Settings and commands that only laypnr takes, sourced by the stage scripts
+LAYOUT_HOOKS = tools/layout_hooks.tcl
+
 # Layout session that reads OpenROAD's own commands only, for pictures
 LAYOUT_VIEW = openroad -no_splash -threads $(THREADS) -exit
 
