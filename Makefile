@@ -11,12 +11,13 @@ TOP = $(BUILD)/prc_top
 PARTITION_FILES ?= $(shell python3 flow/design_files.py designs/prc_partition.json)
 TOP_FILES ?= $(shell python3 flow/design_files.py design.json)
 PARTITION_VIEWS = $(PARTITION)/prc_partition.lef $(PARTITION)/prc_partition_ss.lib $(PARTITION)/prc_partition_tt.lib \
-	$(PARTITION)/prc_partition_ff.lib
+	$(PARTITION)/prc_partition_ff.lib $(PARTITION)/prc_partition_ss.latency
 KIT_VIEWS = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_LIBS_SS) $(CELL_LIBS_TT) $(CELL_LIBS_FF) $(MACRO_LIBS) $(WIRE_RC) $(TRACKS)
 
-export THREADS TECH_LEF CELL_LEF MACRO_LEFS WIRE_RC TRACKS CELL_LIBS_SS CELL_LIBS_TT CELL_LIBS_FF MACRO_LIBS DONT_USE
+export THREADS TECH_LEF CELL_LEF MACRO_LEFS WIRE_RC TRACKS CELL_LIBS_SS CELL_LIBS_TT CELL_LIBS_FF MACRO_LIBS DONT_USE \
+	LAYER_TECH CELL_GDS RCX_RULES LAYOUT_HOOKS
 
-.PHONY: synth floorplan place top-synth top-floorplan top-place check-place check-floorplan check-cases equivalence early \
+.PHONY: synth floorplan place cts route final top-synth top-floorplan top-place top-cts top-route top-final scan-shift check-scan-case hierarchy-clocks check-clock-case ir-budget check-ir-case signoff check-place check-floorplan check-cases equivalence early \
 	congestion pictures ci-flow FORCE
 synth: $(PARTITION)/synth.v
 floorplan: $(PARTITION)/floorplan.odb
@@ -29,6 +30,7 @@ place: $(PARTITION)/place.odb
 # What a layout session of each level reads besides the kit
 PARTITION_ENV = RESULTS=$(PARTITION) SDC=constraints/prc_partition.sdc
 TOP_ENV = RESULTS=$(TOP) SDC=constraints/prc_top.sdc BLOCK_LEFS=$(PARTITION)/prc_partition.lef \
+	BLOCK_LATENCY=$(PARTITION)/prc_partition_ss.latency \
 	BLOCK_LIBS_SS=$(PARTITION)/prc_partition_ss.lib BLOCK_LIBS_TT=$(PARTITION)/prc_partition_tt.lib \
 	BLOCK_LIBS_FF=$(PARTITION)/prc_partition_ff.lib
 
@@ -39,8 +41,8 @@ define layout_stage
 endef
 
 # Synthesis
-$(PARTITION)/synth.stamp: STAGE_INPUTS = tools/synth.tcl constraints/prc_partition.sdc $(PARTITION_FILES) $(KIT_VIEWS)
-$(PARTITION)/synth.stamp: STAGE_SETTINGS = "$(DONT_USE)"
+$(PARTITION)/synth.stamp: private STAGE_INPUTS = tools/synth.tcl constraints/prc_partition.sdc $(PARTITION_FILES) $(KIT_VIEWS)
+$(PARTITION)/synth.stamp: private STAGE_SETTINGS = "$(DONT_USE)"
 $(PARTITION)/synth.v: $(PARTITION)/synth.stamp
 	mkdir -p $(@D)/logs
 	SYNTH_TOP=prc_partition SYNTH_OUT=$(@D) SYNTH_SDC=constraints/prc_partition.sdc SYNTH_FILES="$(PARTITION_FILES)" \
@@ -50,28 +52,54 @@ $(PARTITION)/synth.v: $(PARTITION)/synth.stamp
 	@cat $(@D)/synth_results.txt
 
 # Floorplan, macros, pins, taps, power grid and scan flops
-$(PARTITION)/floorplan.stamp: STAGE_INPUTS = $(PARTITION)/synth.v constraints/prc_partition.sdc $(KIT_VIEWS) \
+$(PARTITION)/floorplan.stamp: private STAGE_INPUTS = $(PARTITION)/synth.v constraints/prc_partition.sdc $(KIT_VIEWS) \
 	flow/platform.tcl flow/read_constraints.tcl flow/partition_floorplan.tcl flow/scan_swap.tcl
 $(PARTITION)/floorplan.stamp: $(PARTITION)/synth.v
 $(PARTITION)/floorplan.odb: $(PARTITION)/floorplan.stamp
 	$(call layout_stage,partition_floorplan,$(PARTITION_ENV))
 
 # Placement with the scan chains stitched by location
-$(PARTITION)/place.stamp: STAGE_INPUTS = $(PARTITION)/floorplan.odb constraints/prc_partition.sdc $(KIT_VIEWS) \
+$(PARTITION)/place.stamp: private STAGE_INPUTS = $(PARTITION)/floorplan.odb constraints/prc_partition.sdc $(KIT_VIEWS) \
 	flow/platform.tcl flow/read_constraints.tcl flow/partition_place.tcl flow/scan_stitch.tcl
 $(PARTITION)/place.stamp: $(PARTITION)/floorplan.odb
 $(PARTITION)/place.odb: $(PARTITION)/place.stamp
 	$(call layout_stage,partition_place,$(PARTITION_ENV))
 	@grep -E "^(worst slack|tns)" $(@D)/logs/partition_place.log
 
-# Views of the partition for the top: LEF abstract and a timing model for each corner, one session each
-$(PARTITION)/abstract.stamp: $(PARTITION)/place.odb
-$(PARTITION)/abstract.stamp: STAGE_INPUTS = $(PARTITION)/place.odb constraints/prc_partition.sdc $(KIT_VIEWS) \
-	flow/platform.tcl flow/read_constraints.tcl flow/partition_abstract.tcl
+# Clock tree, routing and the final database of the partition
+cts: $(PARTITION)/cts.odb
+route: $(PARTITION)/route.odb
+final: $(PARTITION)/final.odb
+
+$(PARTITION)/cts.stamp: $(PARTITION)/place.odb
+$(PARTITION)/cts.stamp: private STAGE_INPUTS = $(PARTITION)/place.odb constraints/prc_partition.sdc $(KIT_VIEWS) \
+	flow/platform.tcl flow/read_constraints.tcl flow/partition_cts.tcl flow/macro_clocks.tcl flow/scan_stitch.tcl $(LAYOUT_HOOKS)
+$(PARTITION)/cts.odb: $(PARTITION)/cts.stamp
+	$(call layout_stage,partition_cts,$(PARTITION_ENV))
+	@grep -E "^(worst slack|tns)" $(@D)/logs/partition_cts.log
+
+$(PARTITION)/route.stamp: $(PARTITION)/cts.odb
+$(PARTITION)/route.stamp: private STAGE_INPUTS = $(PARTITION)/cts.odb constraints/prc_partition.sdc $(KIT_VIEWS) \
+	flow/platform.tcl flow/read_constraints.tcl flow/partition_route.tcl flow/route_violations.tcl
+$(PARTITION)/route.odb: $(PARTITION)/route.stamp
+	$(call layout_stage,partition_route,$(PARTITION_ENV))
+	@grep -E "^(worst slack)|Number of violations" $(@D)/logs/partition_route.log | tail -3
+
+$(PARTITION)/final.stamp: $(PARTITION)/route.odb
+$(PARTITION)/final.stamp: private STAGE_INPUTS = $(PARTITION)/route.odb constraints/prc_partition.sdc $(KIT_VIEWS) $(CELL_GDS) \
+	$(RCX_RULES) flow/platform.tcl flow/read_constraints.tcl flow/final.tcl $(LAYOUT_HOOKS)
+$(PARTITION)/final.odb $(PARTITION)/final.def $(PARTITION)/final.gds $(PARTITION)/final.spef &: $(PARTITION)/final.stamp
+	$(call layout_stage,final,$(PARTITION_ENV))
+	@grep -E "^(worst slack|tns)" $(@D)/logs/final.log
+
+# Views of the partition for the top from its final database: LEF abstract and a timing model for each
+# corner, one session each, from the constraints without the port drivers
+$(PARTITION)/abstract.stamp: $(PARTITION)/final.odb
+$(PARTITION)/abstract.stamp: private STAGE_INPUTS = $(PARTITION)/final.odb $(PARTITION)/final.spef constraints/prc_partition.sdc \
+	$(KIT_VIEWS) flow/platform.tcl flow/read_constraints.tcl flow/partition_abstract.tcl
 $(PARTITION_VIEWS) &: $(PARTITION)/abstract.stamp
-	$(PARTITION_ENV) CORNERS=ss LAYOUT_DB=$(PARTITION)/place.odb $(LAYOUT) -log $(PARTITION)/logs/abstract_ss.log flow/partition_abstract.tcl > /dev/null
-	$(PARTITION_ENV) CORNERS=tt LAYOUT_DB=$(PARTITION)/place.odb $(LAYOUT) -log $(PARTITION)/logs/abstract_tt.log flow/partition_abstract.tcl > /dev/null
-	$(PARTITION_ENV) CORNERS=ff LAYOUT_DB=$(PARTITION)/place.odb $(LAYOUT) -log $(PARTITION)/logs/abstract_ff.log flow/partition_abstract.tcl > /dev/null
+	$(foreach corner,ss tt ff,$(PARTITION_ENV) TIMING_VIEW=1 CORNERS=$(corner) $(LAYOUT) \
+		-log $(PARTITION)/logs/abstract_$(corner).log flow/partition_abstract.tcl > /dev/null &&) true
 
 # Top level: the partition is a block, timed by its views
 top-synth: $(TOP)/synth.v
@@ -79,8 +107,8 @@ top-floorplan: $(TOP)/floorplan.odb
 top-place: $(TOP)/place.odb
 
 $(TOP)/synth.stamp: $(PARTITION_VIEWS)
-$(TOP)/synth.stamp: STAGE_INPUTS = tools/synth.tcl constraints/prc_top.sdc $(TOP_FILES) $(KIT_VIEWS) $(PARTITION_VIEWS)
-$(TOP)/synth.stamp: STAGE_SETTINGS = "$(DONT_USE)"
+$(TOP)/synth.stamp: private STAGE_INPUTS = tools/synth.tcl constraints/prc_top.sdc $(TOP_FILES) $(KIT_VIEWS) $(PARTITION_VIEWS)
+$(TOP)/synth.stamp: private STAGE_SETTINGS = "$(DONT_USE)"
 $(TOP)/synth.v: $(TOP)/synth.stamp
 	mkdir -p $(@D)/logs
 	SYNTH_TOP=prc_top SYNTH_OUT=$(@D) SYNTH_SDC=constraints/prc_top.sdc SYNTH_FILES="$(TOP_FILES)" SYNTH_BLACKBOXES=prc_partition \
@@ -90,17 +118,117 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 	@cat $(@D)/synth_results.txt
 
 $(TOP)/floorplan.stamp: $(TOP)/synth.v
-$(TOP)/floorplan.stamp: STAGE_INPUTS = $(TOP)/synth.v constraints/prc_top.sdc $(KIT_VIEWS) $(PARTITION_VIEWS) \
+$(TOP)/floorplan.stamp: private STAGE_INPUTS = $(TOP)/synth.v constraints/prc_top.sdc $(KIT_VIEWS) $(PARTITION_VIEWS) \
 	flow/platform.tcl flow/read_constraints.tcl flow/top_floorplan.tcl flow/scan_swap.tcl
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 	$(call layout_stage,top_floorplan,$(TOP_ENV))
 
 $(TOP)/place.stamp: $(TOP)/floorplan.odb
-$(TOP)/place.stamp: STAGE_INPUTS = $(TOP)/floorplan.odb constraints/prc_top.sdc $(KIT_VIEWS) $(PARTITION_VIEWS) \
+$(TOP)/place.stamp: private STAGE_INPUTS = $(TOP)/floorplan.odb constraints/prc_top.sdc $(KIT_VIEWS) $(PARTITION_VIEWS) \
 	flow/platform.tcl flow/read_constraints.tcl flow/top_place.tcl flow/scan_stitch.tcl
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(call layout_stage,top_place,$(TOP_ENV))
 	@grep -E "^(worst slack|tns)" $(@D)/logs/top_place.log
+
+top-cts: $(TOP)/cts.odb
+top-route: $(TOP)/route.odb
+top-final: $(TOP)/final.odb
+
+$(TOP)/cts.stamp: $(TOP)/place.odb
+$(TOP)/cts.stamp: private STAGE_INPUTS = $(TOP)/place.odb constraints/prc_top.sdc $(KIT_VIEWS) $(PARTITION_VIEWS) \
+	flow/platform.tcl flow/read_constraints.tcl flow/top_cts.tcl flow/macro_clocks.tcl flow/scan_stitch.tcl $(LAYOUT_HOOKS)
+$(TOP)/cts.odb: $(TOP)/cts.stamp
+	$(call layout_stage,top_cts,$(TOP_ENV))
+	@grep -E "^(worst slack|tns)" $(@D)/logs/top_cts.log
+
+$(TOP)/route.stamp: $(TOP)/cts.odb
+$(TOP)/route.stamp: private STAGE_INPUTS = $(TOP)/cts.odb constraints/prc_top.sdc $(KIT_VIEWS) $(PARTITION_VIEWS) \
+	flow/platform.tcl flow/read_constraints.tcl flow/top_route.tcl flow/route_violations.tcl
+$(TOP)/route.odb: $(TOP)/route.stamp
+	$(call layout_stage,top_route,$(TOP_ENV))
+	@grep -E "^(worst slack)|Number of violations" $(@D)/logs/top_route.log | tail -3
+
+# The top's GDS holds the partition's layout once, placed four times
+$(TOP)/final.stamp: $(TOP)/route.odb
+$(TOP)/final.stamp: private STAGE_INPUTS = $(TOP)/route.odb $(PARTITION)/final.gds constraints/prc_top.sdc $(KIT_VIEWS) \
+	$(PARTITION_VIEWS) $(CELL_GDS) $(RCX_RULES) flow/platform.tcl flow/read_constraints.tcl flow/final.tcl $(LAYOUT_HOOKS)
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.gds $(TOP)/final.spef &: $(TOP)/final.stamp
+	$(call layout_stage,final,$(TOP_ENV) BLOCK_GDS=$(PARTITION)/final.gds)
+	@grep -E "^(worst slack|tns)" $(@D)/logs/final.log
+
+# Scan shift through every chain of the routed netlists, with the kit's cell models renamed for LVT
+SIM = $(BUILD)/sim
+CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+MEMORY_MODELS = model/ram/fakeram7_256x256.sv model/ram/fakeram_256x128.sv model/ram/fakeram7_64x256.sv
+$(SIM)/cells.v: flow/sim_cells.py $(CELL_MODELS)
+	mkdir -p $(@D)
+	python3 flow/sim_cells.py $@ $(CELL_MODELS)
+
+$(PARTITION)/chains.txt: $(PARTITION)/final.odb flow/scan_chains.tcl
+	LAYOUT_DB=$< CHAINS_OUT=$@ $(LAYOUT) flow/scan_chains.tcl > $(PARTITION)/logs/scan_chains.log 2>&1 \
+		|| (tail -5 $(PARTITION)/logs/scan_chains.log; exit 1)
+$(TOP)/chains.txt: $(TOP)/final.odb $(PARTITION)/chains.txt flow/scan_chains.tcl
+	LAYOUT_DB=$< CHAINS_OUT=$@ BLOCK_LEFS=$(PARTITION)/prc_partition.lef BLOCK_CHAINS=$(PARTITION)/chains.txt \
+		$(LAYOUT) flow/scan_chains.tcl > $(TOP)/logs/scan_chains.log 2>&1 || (tail -5 $(TOP)/logs/scan_chains.log; exit 1)
+
+# A run passes when it ends without an error and prints its last line
+define scan_shift
+	$(SIMULATOR) $(SIM)/cells.v $(MEMORY_MODELS) $(2) flow/scan_shift_tb.sv --top scan_shift_tb -nospecify --threads $(THREADS) $(3) \
+		+lengths=$(1) > $(4) 2>&1 || (grep -E "^chain|SCAN" $(4) | head -30; echo "SCAN FAIL $(4)"; exit 1)
+	@grep -q "SCAN DONE" $(4) || (tail -5 $(4); echo "SCAN FAIL $(4): no end"; exit 1)
+	@grep "^chain" $(4) | sed -n '1p;$$p'
+endef
+scan-shift: $(SIM)/cells.v $(PARTITION)/chains.txt $(TOP)/chains.txt
+	$(call scan_shift,$(PARTITION)/chains.txt,$(PARTITION)/final.v,,$(PARTITION)/logs/scan_shift.log)
+	$(call scan_shift,$(TOP)/chains.txt,$(PARTITION)/final.v $(TOP)/final.v,-DLEVEL_TOP,$(TOP)/logs/scan_shift.log)
+
+# The shift simulation is seen to fail on a partition with one chain cut
+check-scan-case: $(SIM)/cells.v $(PARTITION)/chains.txt
+	mkdir -p $(PARTITION)/cases
+	LAYOUT_DB=$(PARTITION)/final.odb CASE_NETLIST=$(PARTITION)/cases/broken_chain.v $(LAYOUT) tests/cases/broken_chain.tcl > /dev/null
+	$(call expect_fault,$(SIMULATOR) $(SIM)/cells.v $(MEMORY_MODELS) $(PARTITION)/cases/broken_chain.v flow/scan_shift_tb.sv \
+		--top scan_shift_tb -nospecify --threads $(THREADS) +lengths=$(PARTITION)/chains.txt,broken_chain,SCAN FAIL chain)
+
+# Clock latency and skew across the levels, at the slow and the fast corner, and the check seen to fail on a
+# top whose first partition is clocked late
+HIERARCHY_ENV = SDC=constraints/prc_top.sdc SIGNOFF_MODE=func PARTITION_NETLIST=$(PARTITION)/final.v \
+	PARTITION_SPEF=$(PARTITION)/final.spef TOP_SPEF=$(TOP)/final.spef LEVEL_SKEW_LIMIT=30
+hierarchy-clocks: $(PARTITION)/final.odb $(TOP)/final.odb
+	$(foreach corner,ss ff,$(HIERARCHY_ENV) TOP_NETLIST=$(TOP)/final.v CORNERS=$(corner) $(LAYOUT) flow/hierarchy_clocks.tcl \
+		> $(TOP)/logs/hierarchy_clocks_$(corner).log 2>&1; status=$$?; grep -A30 "^corner" $(TOP)/logs/hierarchy_clocks_$(corner).log \
+		| grep -v "^\[" ; test $$status = 0 &&) true
+check-clock-case: $(PARTITION)/final.odb $(TOP)/final.odb
+	mkdir -p $(PARTITION)/cases
+	LAYOUT_DB=$(TOP)/final.odb BLOCK_LEFS=$(PARTITION)/prc_partition.lef CASE_NETLIST=$(PARTITION)/cases/late_partition_clock.v \
+		$(LAYOUT) tests/cases/late_partition_clock.tcl > /dev/null
+	$(call expect_fault,$(HIERARCHY_ENV) TOP_NETLIST=$(PARTITION)/cases/late_partition_clock.v CORNERS=ss $(LAYOUT) \
+		flow/hierarchy_clocks.tcl,late_partition_clock,CLOCKS FAIL)
+
+# The top's supply feed points: bumps over its M9 mesh, for sign-off's power.sources
+signoff/prc_top.bumps.toml: $(TOP)/final.def flow/bumps.py
+	python3 flow/bumps.py $< $@
+
+# Static IR drop of the two levels together, per rail, against the specification's 3%, from sign-off's runs;
+# seen to fail on two reports whose VDD drops add to 3.07%
+SIGNOFF_OUT = build/signoff
+ir-budget:
+	python3 flow/ir_budget.py $(SIGNOFF_OUT)/prc_partition/report.json $(SIGNOFF_OUT)/prc_top/report.json 3
+IR_CASES = tests/cases/ir_partition_report.json tests/cases/ir_top_report.json
+check-ir-case:
+	mkdir -p $(PARTITION)/cases
+	$(call expect_fault,python3 flow/ir_budget.py $(IR_CASES) 3,ir_over_budget,IR BUDGET FAIL)
+
+# Sign-off from a clean checkout: both levels to GDS, sign-off's whole run on each (the partition first, since
+# the top's levels check reads its verdict), then the project's own checks. Every part runs; any failure
+# fails the target.
+signoff: $(PARTITION)/final.odb $(PARTITION_VIEWS) $(TOP)/final.odb signoff/prc_top.bumps.toml
+	@status=0; \
+	signoff run signoff/prc_partition.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/prc_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	for check in scan-shift check-scan-case hierarchy-clocks check-clock-case ir-budget check-ir-case; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
 
 # Checks on the placed partition: constraints, macros and supplies; floorplan and scan targets
 check-place check-floorplan: $(PARTITION)/place.odb

@@ -20,17 +20,29 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 } else {
   # Layout times func, where test_mode is low
   set_case_analysis 0 [get_ports test_mode]
+  # scan_en stays free here, so that shift paths get hold repair. Each sign-off mode holds it constant,
+  # and it changes only between shift and capture with a shift period to settle, so its own paths are
+  # timed over eight core periods.
+  set_multicycle_path -setup 8 -from [get_ports scan_en]
+  set_multicycle_path -hold 7 -from [get_ports scan_en]
 }
 
-# On-chip variation: 5% on cells and wires, 10% on the memories, whose only view is typical
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
-set memories [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
-set_timing_derate -cell_delay -early 0.90 $memories
-set_timing_derate -cell_delay -late 1.10 $memories
+# On-chip variation: 5% on cells and wires, 10% on the memories, whose only view is typical. The timing
+# views for the top leave the derates out, because the top derates the partition as one cell and balances
+# its tree against the views' clock latency.
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
+  set memories [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+  set_timing_derate -cell_delay -early 0.90 $memories
+  set_timing_derate -cell_delay -late 1.10 $memories
+}
 
-# Drivers and loads: every port faces a top-level register in the channel next to it
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Drivers and loads: every port faces a top-level register in the channel next to it. The timing views
+# leave the drivers out too, because the model would count them into every arc.
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5.0 [all_outputs]
 
 source /opt/signoff/sdc.tcl

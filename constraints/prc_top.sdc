@@ -26,6 +26,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 } else {
   # Layout times func, where test_mode is low
   set_case_analysis 0 [get_ports test_mode]
+  # scan_en stays free here, so that shift paths get hold repair. Each sign-off mode holds it constant,
+  # and it changes only between shift and capture with a shift period to settle, so its own paths are
+  # timed over eight core periods.
+  set_multicycle_path -setup 8 -from [get_ports scan_en]
+  set_multicycle_path -hold 7 -from [get_ports scan_en]
 }
 
 # On-chip variation: 5% on cells and wires, 10% on the weight banks, whose only view is typical

@@ -9,6 +9,9 @@ MACRO_NAMES = fakeram_256x128 fakeram7_64x256 fakeram7_256x256
 MACRO_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
 WIRE_RC = $(PLATFORM_DIR)/setRC.tcl
 TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+LAYER_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
 
 # LVT throughout: flops and clock tree by the plan, logic until a path needs more
 CELL_LIBS_SS = $(foreach g,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(g)_LVT_SS_nldm_2*.lib.gz)) \

@@ -4,13 +4,21 @@ source flow/platform.tcl
 read_db $env(RESULTS)/floorplan.odb
 source flow/read_constraints.tcl
 
+# Timing- and routability-driven placement. The pins are fixed by the floorplan, so the placer needs no
+# -skip_io, which would turn both aims off. The global route keeps a quarter of every layer's tracks for
+# pin access and detours, as the platform does, and the placer swells cells where its routes would crowd.
+set_routing_layers -signal M2-M5 -clock M4-M5
+set_global_routing_layer_adjustment M2-M5 0.25
 set density 0.60
-global_placement -timing_driven -density $density -skip_io
+global_placement -timing_driven -routability_driven -density $density
 
 set scan_chains {clk {0 1 2 3}}
-set scan_not_last {*_sync.stage\[0\]*}
+set scan_not_last {{*_sync.stage\[0\]*} {*u_reset_sync.meta\[0\]*}}
 source flow/scan_stitch.tcl
-global_placement -timing_driven -density $density -skip_io -skip_initial_place -incremental
+global_placement -timing_driven -routability_driven -density $density -skip_initial_place -incremental
+
+# A buffer at every port, which repair keeps
+buffer_ports -inputs -outputs
 
 estimate_parasitics -placement
 repair_design

@@ -4,14 +4,21 @@ source flow/platform.tcl
 read_db $env(RESULTS)/floorplan.odb
 source flow/read_constraints.tcl
 
+# Timing- and routability-driven placement around the fixed pins, with a quarter of every layer's tracks
+# kept for pin access and detours, as the platform does
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
 set density 0.60
-global_placement -timing_driven -density $density -skip_io
+global_placement -timing_driven -routability_driven -density $density
 
 # Two chains on clk and one on hclk; chains 0 to 15 run through the partitions
 set scan_chains {clk {16 17} hclk {18}}
-set scan_not_last {*_sync.stage\[0\]*}
+set scan_not_last {{*_sync.stage\[0\]*} {*u_reset_sync.meta\[0\]*}}
 source flow/scan_stitch.tcl
-global_placement -timing_driven -density $density -skip_io -skip_initial_place -incremental
+global_placement -timing_driven -routability_driven -density $density -skip_initial_place -incremental
+
+# A buffer at every port, which repair keeps
+buffer_ports -inputs -outputs
 
 estimate_parasitics -placement
 repair_design

@@ -45,6 +45,13 @@ model = ["model/ram/fakeram7_64x256.sv"]
 name = "fakeram7_256x256"
 model = ["model/ram/fakeram7_256x256.sv"]
 
+# test_mode belongs to the test interface of every partition, but the partition takes its reset already
+# synchronized from the top and has no bypass for it to select
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's reset comes synchronized from the top, so test_mode selects nothing here"
+
 # Scan: the RTL declares the scan ports with the outputs tied low; the layout swaps in scan flops and
 # stitches the chains, so functional mode holds scan_en low and the scan outputs are not compared.
 [[inserted]]

@@ -1,5 +1,5 @@
 # prc_top: the spine, the weight banks and the four placements of the hardened partition
-include = "signoff/prc_top.limits.toml"
+include = ["signoff/prc_top.limits.toml", "signoff/prc_top.bumps.toml"]
 design = "design.json"
 
 [files]
@@ -34,18 +34,98 @@ lef = "build/flow/prc_partition/prc_partition.lef"
 gds = "build/flow/prc_partition/final.gds"
 lib = { slow = "build/flow/prc_partition/prc_partition_ss.lib", typical = "build/flow/prc_partition/prc_partition_tt.lib", fast = "build/flow/prc_partition/prc_partition_ff.lib" }
 
-# Crossings: the core reset into its synchronizer, and the synchronizers between hclk and clk
+# Crossings. The core reset enters its synchronizer asynchronously in func; in shift, test_mode passes it
+# straight to the core from the tester.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "asynchronous assertion into the two-flop core reset synchronizer"
+reason = "asynchronous assertion into the two-flop core reset synchronizer u_reset_sync"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
-reason = "test_mode passes the reset straight to the core, driven by the tester"
+reason = "test_mode bypasses u_reset_sync and the tester drives the core reset directly"
+
+# Reset state of each domain, carried to the other by two-flop synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["ahb_hresetn"]
+to = ["u_ahb_state_sync.stage"]
+stages = 2
+reason = "u_ahb_state_sync: the AHB reset state into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync.plain"]
+to = ["u_core_state_sync.stage"]
+stages = 2
+reason = "u_core_state_sync: the core reset state into hclk"
+
+# Requests, acknowledges and toggles by three-flop synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.config_acknowledge"]
+to = ["u_sequencer.u_config_ack_sync.stage"]
+stages = 3
+reason = "u_sequencer.u_config_ack_sync: configuration acknowledge into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sequencer.config_req"]
+to = ["u_ahb_slave.u_config_request_sync.stage"]
+stages = 3
+reason = "u_ahb_slave.u_config_request_sync: configuration request into hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.tap_request"]
+to = ["u_tap_access.u_tap_request_sync.stage"]
+stages = 3
+reason = "u_tap_access.u_tap_request_sync: four-phase tap request into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap_access.tap_acknowledge"]
+to = ["u_ahb_slave.u_tap_acknowledge_sync.stage"]
+stages = 3
+reason = "u_ahb_slave.u_tap_acknowledge_sync: four-phase tap acknowledge into hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.status_return"]
+to = ["u_status_sender.u_status_return_sync.stage"]
+stages = 3
+reason = "u_status_sender.u_status_return_sync: status return toggle into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_status_sender.status_toggle"]
+to = ["u_ahb_slave.u_status_toggle_sync.stage"]
+stages = 3
+reason = "u_ahb_slave.u_status_toggle_sync: status toggle into hclk"
+
+# Data held steady while a synchronized request or toggle is outstanding
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.config_hold"]
+reason = "configuration held by the AHB side until u_ahb_slave.u_config_request_sync's request is acknowledged"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.hold_write", "u_ahb_slave.hold_address", "u_ahb_slave.hold_wdata"]
+reason = "tap request held until u_tap_access.u_tap_request_sync's request is acknowledged"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap_access.hold_rdata"]
+reason = "tap read data held until u_ahb_slave.u_tap_acknowledge_sync's acknowledge is taken"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_sender.snapshot"]
+reason = "status snapshot held from each toggle until u_status_sender.u_status_return_sync's return"
 
 # Scan: the RTL declares the scan ports with the top's own outputs tied low; the layout swaps in scan flops
 # and stitches chains 16 to 18, so functional mode holds scan_en low and the scan outputs are not compared.
