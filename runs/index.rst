@@ -79,3 +79,12 @@ says otherwise. Hold is not timed before the clock tree.
      -
      -
      - turnaround 9,287 cycles
+   * - `signoff-partition-1 <signoff-partition-1.rst>`_
+     - ``60541c0``
+     - GDS and whole sign-off of the partition (4 items open)
+     - +91.7
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - 17,473 die (61.6% of the core)
