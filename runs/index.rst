@@ -88,3 +88,12 @@ says otherwise. Hold is not timed before the clock tree.
      - 0
      - 0
      - 17,473 die (61.6% of the core)
+   * - `signoff-top-1 <signoff-top-1.rst>`_
+     - ``60541c0``
+     - GDS and whole sign-off of the top (7 items open)
+     - +186 (func), -2,528 (shift)
+     -
+     - +7.1 (FF, func)
+     - 0
+     - 0
+     - 103,801 die
