@@ -96,4 +96,4 @@ says otherwise. Hold is not timed before the clock tree.
      - +7.1 (FF, func)
      - 0
      - 0
-     - 103,801 die
+     - 103,799 die
