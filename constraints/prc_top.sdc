@@ -24,13 +24,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set test_level [expr {$mode eq "shift" ? 1 : 0}]
   set_case_analysis $test_level [get_ports {scan_en test_mode}]
 } else {
-  # Layout times func, where test_mode is low
-  set_case_analysis 0 [get_ports test_mode]
-  # scan_en stays free here, so that shift paths get hold repair. Each sign-off mode holds it constant,
-  # and it changes only between shift and capture with a shift period to settle, so its own paths are
-  # timed over eight core periods.
-  set_multicycle_path -setup 8 -from [get_ports scan_en]
-  set_multicycle_path -hold 7 -from [get_ports scan_en]
+  # Layout times func and shift together: scan_en and test_mode stay free, so that shift paths and the
+  # core reset's test path get hold repair. Each sign-off mode holds them constant, and they change only
+  # between modes with a shift period to settle, so their own paths are timed over eight core periods.
+  set_multicycle_path -setup 8 -from [get_ports {scan_en test_mode}]
+  set_multicycle_path -hold 7 -from [get_ports {scan_en test_mode}]
 }
 
 # On-chip variation: 5% on cells and wires, 10% on the weight banks, whose only view is typical
@@ -68,11 +66,17 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 if {$mode eq "shift"} {
   set_input_delay {*}$core -max $core_test [get_ports rst_n]
   set_input_delay {*}$core -min 0 [get_ports rst_n]
+  # The tester's reset also enters the AHB side's core-state synchronizer, after its outside delay
+  set_max_delay -ignore_clock_latency [expr {$core_test + 1176}] -from [get_ports rst_n] -to [get_clocks hclk]
 } else {
   # Asynchronous assertion into the reset synchronizer, bounded by one core period
   set_max_delay -ignore_clock_latency 1176 -from [get_ports rst_n]
-  # Asynchronous assertion into the reset synchronizer has no hold relation to clk
-  set_false_path -hold -from [get_ports rst_n]
+  if {[info exists ::env(SIGNOFF_MODE)]} {
+    # Asynchronous assertion into the reset synchronizer has no hold relation to clk
+    set_false_path -hold -from [get_ports rst_n]
+  } else {
+    set_input_delay {*}$core -min 0 [get_ports rst_n]
+  }
 }
 
 # Sounding input (west edge)

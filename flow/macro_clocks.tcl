@@ -87,8 +87,8 @@ proc attach_memory_clocks {detached} {
       continue
     }
 
-    # A buffer like the leaf driver at the memory's pin, fed from the tree one buffer above that driver's
-    # input, so that the clock pin sees a short wire and a sharp edge
+    # A buffer like the leaf driver 5 um out from the memory's pin edge, in full rows on the supply, fed from
+    # the tree one buffer above that driver's input, so that the clock pin sees a short wire and a sharp edge
     set leaf_driver [$best getInst]
     set source [input_net $leaf_driver]
     foreach iterm [$source getITerms] {
@@ -109,7 +109,15 @@ proc attach_memory_clocks {detached} {
       }
     }
     $pin connect $net
-    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    set box [$inst getBBox]
+    set clearance [expr {5 * [[ord::get_db_block] getDefUnits]}]
+    set x [expr {int($pin_x)}]
+    if {abs($pin_x - [$box xMax]) < abs($pin_x - [$box xMin])} {
+      incr x $clearance
+    } else {
+      incr x -$clearance
+    }
+    $buffer setLocation $x [expr {int($pin_y)}]
     $buffer setPlacementStatus PLACED
     puts "memory clock: [$inst getName] from [$source getName] by $name"
   }

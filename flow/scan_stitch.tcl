@@ -57,7 +57,7 @@ proc remove_unread {net} {
   }
   set drivers {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] || [[$iterm getInst] isDoNotTouch]} {
       return
     }
     lappend drivers [$iterm getInst]
@@ -104,7 +104,8 @@ foreach inst [$block getInsts] {
 }
 
 # Nets that the old chains leave, cleared once the new ones stand. A scan output that has its own buffer
-# keeps it, and the buffer takes the new chain's end.
+# keeps it, and the buffer takes the new chain's end; one that has none gets one that repair may not take
+# away.
 set old_nets {}
 array unset port_buffer
 foreach chain [concat {*}[dict values $scan_chains]] {
@@ -117,6 +118,7 @@ foreach chain [concat {*}[dict values $scan_chains]] {
     }
   }
   if {[info exists port_buffer($chain)]} {
+    [$port_buffer($chain) getInst] setDoNotTouch 0
     lappend old_nets [[$port_buffer($chain) getNet] getName]
     $port_buffer($chain) disconnect
   } else {
@@ -206,7 +208,12 @@ dict for {clock chains} $scan_chains {
     }
     set path [concat [lreplace $path $last $last] [list [lindex $path $last]]]
 
+    # A scan input's own buffer leads the chain
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set readers [$previous getITerms]
+    if {[llength $readers] == 1 && [string match BUF* [[[[lindex $readers 0] getInst] getMaster] getName]]} {
+      set previous [[[[lindex $readers 0] getInst] findITerm Y] getNet]
+    }
     foreach member $path {
       set inst [lindex $member 2]
       [$inst findITerm SI] connect $previous
@@ -216,13 +223,26 @@ dict for {clock chains} $scan_chains {
       }
       set previous [$output getNet]
     }
-    if {[info exists port_buffer($chain)]} {
-      $port_buffer($chain) connect $previous
-    } else {
-      [$block findBTerm "scan_out\[$chain\]"] connect $previous
+    if {![info exists port_buffer($chain)]} {
+      set port [$block findBTerm "scan_out\[$chain\]"]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "scan_out_buffer_$chain"]
+      set net [odb::dbNet_create $block "scan_out_$chain"]
+      [$buffer findITerm Y] connect $net
+      $port connect $net
+      set pin_box [[lindex [$port getBPins] 0] getBBox]
+      $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+      $buffer setPlacementStatus PLACED
+      set port_buffer($chain) [$buffer findITerm A]
     }
+    $port_buffer($chain) connect $previous
     puts "scan chain $chain on $clock: [llength $path] flops"
   }
+}
+
+# The scan outputs' buffers go on the supplies and stay as they are
+global_connect
+foreach chain [array names port_buffer] {
+  [$port_buffer($chain) getInst] setDoNotTouch 1
 }
 
 # The RTL ties the scan outputs low: their ties, and buffers left driving nothing, go

@@ -17,8 +17,28 @@ set scan_not_last {{*_sync.stage\[0\]*} {*u_reset_sync.meta\[0\]*}}
 source flow/scan_stitch.tcl
 global_placement -timing_driven -routability_driven -density $density -skip_initial_place -incremental
 
-# A buffer at every port, which repair keeps
-buffer_ports -inputs -outputs
+# A buffer at every port, held against removal by later repair. Inputs that buffer_ports passes over,
+# such as the asynchronous reset, get theirs one by one.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+set port_buffers {}
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || ![llength [$net getITerms]]} {
+    continue
+  }
+  set first [[lindex [$net getITerms] 0] getInst]
+  if {[llength [$net getITerms]] > 1 || ![string match BUF* [[$first getMaster] getName]]} {
+    if {[$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set name [regsub -all {\W} [get_full_name $port] _]input
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] -buffer_name $name -net_name $name
+    set first [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  }
+  lappend port_buffers [$first getName]
+}
+set_dont_touch [get_cells $port_buffers]
 
 estimate_parasitics -placement
 repair_design

@@ -127,6 +127,12 @@ scheme = "qualified"
 from = ["u_status_sender.snapshot"]
 reason = "status snapshot held from each toggle until u_status_sender.u_status_return_sync's return"
 
+# The registers are 32-bit words, so the two low address bits and the burst's sequential flag are not read
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "word registers take no byte address, and a SEQ transfer is served as a NONSEQ one"
+
 # Scan: the RTL declares the scan ports with the top's own outputs tied low; the layout swaps in scan flops
 # and stitches chains 16 to 18, so functional mode holds scan_en low and the scan outputs are not compared.
 [[inserted]]
