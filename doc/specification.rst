@@ -239,7 +239,9 @@ releases it on ``clk``, and two further plain flops make its assertion synchrono
 flops use the result as a synchronous reset, which lets every flop be a plain scan flop (the kit's scan
 flops have no asynchronous reset). Each partition registers the reset once more at its port.
 ``test_mode`` bypasses the synchronizer and the plain flops, and the tester then drives the reset
-directly. ``ahb_hresetn`` resets the AHB domain and is used as delivered, because AHB-Lite releases it
+directly. The tester's path is a kit AND gate of ``test_mode`` and ``rst_n``, instantiated in the RTL, so that
+synthesis cannot merge ``rst_n`` into the functional reset's logic. Outside test the gate's output is
+held at 0, and the raw reset reaches only the synchronizer's clear pins. ``ahb_hresetn`` resets the AHB domain and is used as delivered, because AHB-Lite releases it
 synchronously to ``hclk`` and a slave with its own synchronizer would miss a transfer in the first cycle
 after reset. It is timed as an AHB input.
 

@@ -3,7 +3,7 @@
 
 BENCH_FILES = $(shell python3 -c "import json; d=json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
 BENCH_RUNS = $(shell python3 -c "import json; [print(r.replace(' ', ',')) for r in json.load(open('design.json'))['bench']['plusargs']]")
-SIM_MODELS = model/cells/ICGx1_ASAP7_75t_L.sv model/ram/fakeram7_256x256.sv model/ram/fakeram_256x128.sv model/ram/fakeram7_64x256.sv
+SIM_MODELS = model/cells/ICGx1_ASAP7_75t_L.sv model/cells/AND2x2_ASAP7_75t_L.sv model/ram/fakeram7_256x256.sv model/ram/fakeram_256x128.sv model/ram/fakeram7_64x256.sv
 SIGNOFF_JOBS ?= 4
 
 .PHONY: model-check bench-four-state function mutants ci sizing
