@@ -17,8 +17,8 @@ KIT_VIEWS = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_LIBS_SS) $(CELL_LIBS_TT
 export THREADS TECH_LEF CELL_LEF MACRO_LEFS WIRE_RC TRACKS CELL_LIBS_SS CELL_LIBS_TT CELL_LIBS_FF MACRO_LIBS DONT_USE \
 	LAYER_TECH CELL_GDS RCX_RULES LAYOUT_HOOKS
 
-.PHONY: synth floorplan place cts route final top-synth top-floorplan top-place top-cts top-route top-final scan-shift check-scan-case hierarchy-clocks check-clock-case ir-budget check-ir-case signoff check-place check-floorplan check-cases equivalence early \
-	congestion pictures ci-flow FORCE
+.PHONY: synth floorplan place cts route final top-synth top-floorplan top-place top-cts top-route top-final scan-shift check-scan-case reset-state check-reset-case check-targets check-target-cases hierarchy-clocks check-clock-case ir-budget check-ir-case signoff check-place check-floorplan check-cases equivalence early \
+	congestion pictures final-pictures ci-flow FORCE
 synth: $(PARTITION)/synth.v
 floorplan: $(PARTITION)/floorplan.odb
 place: $(PARTITION)/place.odb
@@ -208,6 +208,59 @@ check-clock-case: $(PARTITION)/final.odb $(TOP)/final.odb
 signoff/prc_top.bumps.toml: $(TOP)/final.def flow/bumps.py
 	python3 flow/bumps.py $< $@
 
+# Control outputs of the routed netlists after a reset of minimum length from an all-X start
+define reset_state
+	$(SIMULATOR) $(SIM)/cells.v $(MEMORY_MODELS) $(1) flow/reset_state_tb.sv --top reset_state_tb -nospecify \
+		--threads $(THREADS) --build-threads $(THREADS) $(2) > $(3) 2>&1 || (grep "RESET" $(3) | head -20; echo "RESET FAIL $(3)"; exit 1)
+	@grep "RESET PASS" $(3) || (tail -5 $(3); echo "RESET FAIL $(3): no end"; exit 1)
+endef
+reset-state: $(SIM)/cells.v $(PARTITION)/final.odb $(TOP)/final.odb
+	$(call reset_state,$(PARTITION)/final.v,,$(PARTITION)/logs/reset_state.log)
+	$(call reset_state,$(PARTITION)/final.v $(TOP)/final.v,-DLEVEL_TOP,$(TOP)/logs/reset_state.log)
+
+# The reset simulation is seen to fail on a top whose wt_last register has lost its reset
+check-reset-case: $(SIM)/cells.v $(PARTITION)/final.odb $(TOP)/final.odb
+	mkdir -p $(PARTITION)/cases
+	python3 tests/cases/lost_reset.py $(TOP)/final.v $(PARTITION)/cases/lost_reset.v
+	$(call expect_fault,$(SIMULATOR) $(SIM)/cells.v $(MEMORY_MODELS) $(PARTITION)/final.v $(PARTITION)/cases/lost_reset.v \
+		flow/reset_state_tb.sv --top reset_state_tb -nospecify --threads $(THREADS) --build-threads $(THREADS) -DLEVEL_TOP,lost_reset,RESET FAIL wt_last)
+
+# Targets that sign-off does not measure, on the final databases: SLVT share per level, the top's floorplan
+# and the weight-set turnaround of every bench run that prints one
+TURNAROUND_RUNS = workload backpressure ahb reset_core reset_ahb reset_both sweep_copy_core sweep_copy_ahb malformed swap stall
+TURNAROUND_LOGS = $(foreach run,$(TURNAROUND_RUNS),build/bench-four-state/+test=$(run)$(COMMA)+seed=1.log)
+check-targets: bench-four-state $(PARTITION)/final.odb $(TOP)/final.odb
+	python3 flow/check_slvt.py 25 $(PARTITION)/final.v $(TOP)/final.v
+	@BLOCK_LEFS=$(PARTITION)/prc_partition.lef LAYOUT_DB=$(TOP)/final.odb $(LAYOUT) flow/check_top_floorplan.tcl > $(TOP)/logs/check_top_floorplan.log 2>&1; \
+	status=$$?; grep -E "^(channel|spine|CHECK|  )" $(TOP)/logs/check_top_floorplan.log; exit $$status
+	python3 flow/check_turnaround.py 1.176 30 $(TURNAROUND_LOGS)
+
+# Each of these checks, and the utilization, channel, pin side and scan enable checks of the partition's
+# floorplan, seen to fail on its bad input from tests/cases
+check-target-cases: $(PARTITION)/place.odb $(TOP)/final.odb
+	mkdir -p $(PARTITION)/cases $(TOP)/cases
+	$(call expect_fault,python3 flow/check_slvt.py 25 tests/cases/slvt_heavy.v,slvt_heavy,28.57%$(COMMA) over 25%)
+	$(call expect_fault,python3 flow/check_slvt.py 25 tests/cases/no_cells.v,no_cells,holds no standard cells)
+	$(call expect_fault,python3 flow/check_turnaround.py 1.176 30 tests/cases/turnaround_over.log,turnaround_over,30.013 us in)
+	$(call expect_fault,python3 flow/check_turnaround.py 1.176 30 tests/cases/turnaround_missing.log,turnaround_missing,no turnaround figure)
+	LAYOUT_DB=$(PARTITION)/place.odb CASE_DB=$(PARTITION)/cases/grown_cells.odb $(LAYOUT) tests/cases/grown_cells.tcl > /dev/null
+	$(call expect_fault,LAYOUT_DB=$(PARTITION)/cases/grown_cells.odb $(LAYOUT) flow/check_floorplan.tcl,grown_cells,starting utilization 0.581)
+	LAYOUT_DB=$(PARTITION)/place.odb CASE_DB=$(PARTITION)/cases/narrow_channel.odb $(LAYOUT) tests/cases/narrow_channel.tcl > /dev/null
+	$(call expect_fault,LAYOUT_DB=$(PARTITION)/cases/narrow_channel.odb $(LAYOUT) flow/check_floorplan.tcl,narrow_channel,pin channel of 8.00 um)
+	LAYOUT_DB=$(PARTITION)/place.odb CASE_DB=$(PARTITION)/cases/west_pin.odb $(LAYOUT) tests/cases/west_pin.tcl > /dev/null
+	$(call expect_fault,LAYOUT_DB=$(PARTITION)/cases/west_pin.odb $(LAYOUT) flow/check_floorplan.tcl,west_pin,port wr_valid is not on the east edge)
+	LAYOUT_DB=$(PARTITION)/place.odb CASE_DB=$(PARTITION)/cases/inverted_scan_enable.odb $(LAYOUT) tests/cases/inverted_scan_enable.tcl > /dev/null
+	$(call expect_fault,LAYOUT_DB=$(PARTITION)/cases/inverted_scan_enable.odb $(LAYOUT) flow/check_floorplan.tcl,inverted_scan_enable,/SE is not fed from scan_en)
+	LAYOUT_DB=$(TOP)/final.odb CASE_DB=$(TOP)/cases/unmirrored_partition.odb BLOCK_LEFS=$(PARTITION)/prc_partition.lef $(LAYOUT) tests/cases/unmirrored_partition.tcl > /dev/null
+	$(call expect_fault,BLOCK_LEFS=$(PARTITION)/prc_partition.lef LAYOUT_DB=$(TOP)/cases/unmirrored_partition.odb $(LAYOUT) flow/check_top_floorplan.tcl,unmirrored_partition,signal pins of u_partition2 are off its west edge)
+	LAYOUT_DB=$(TOP)/final.odb CASE_DB=$(TOP)/cases/wide_channel.odb BLOCK_LEFS=$(PARTITION)/prc_partition.lef $(LAYOUT) tests/cases/wide_channel.tcl > /dev/null
+	$(call expect_fault,BLOCK_LEFS=$(PARTITION)/prc_partition.lef LAYOUT_DB=$(TOP)/cases/wide_channel.odb $(LAYOUT) flow/check_top_floorplan.tcl,wide_channel,channel between the west partitions is 10.680 um)
+	LAYOUT_DB=$(TOP)/final.odb CASE_DB=$(TOP)/cases/bank_in_partition.odb BLOCK_LEFS=$(PARTITION)/prc_partition.lef $(LAYOUT) tests/cases/bank_in_partition.tcl > /dev/null
+	$(call expect_fault,BLOCK_LEFS=$(PARTITION)/prc_partition.lef LAYOUT_DB=$(TOP)/cases/bank_in_partition.odb $(LAYOUT) flow/check_top_floorplan.tcl,bank_in_partition,weight bank u_bank1.u_macro lies outside the spine)
+	LAYOUT_DB=$(TOP)/final.odb CASE_DB=$(TOP)/cases/misplaced_ports.odb BLOCK_LEFS=$(PARTITION)/prc_partition.lef $(LAYOUT) tests/cases/misplaced_ports.tcl > /dev/null
+	$(call expect_fault,BLOCK_LEFS=$(PARTITION)/prc_partition.lef LAYOUT_DB=$(TOP)/cases/misplaced_ports.odb $(LAYOUT) flow/check_top_floorplan.tcl,snd_on_north,port snd_valid is not on the west edge)
+	$(call expect_fault,BLOCK_LEFS=$(PARTITION)/prc_partition.lef LAYOUT_DB=$(TOP)/cases/misplaced_ports.odb $(LAYOUT) flow/check_top_floorplan.tcl,wt_on_m8,port wt_last is on M8$(COMMA) above M7)
+
 # Static IR drop of the two levels together, per rail, against the specification's 3%, from sign-off's runs;
 # seen to fail on two reports whose VDD drops add to 3.07%
 SIGNOFF_OUT = build/signoff
@@ -225,7 +278,8 @@ signoff: $(PARTITION)/final.odb $(PARTITION_VIEWS) $(TOP)/final.odb signoff/prc_
 	@status=0; \
 	signoff run signoff/prc_partition.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/prc_top.toml -j $(SIGNOFF_JOBS) || status=1; \
-	for check in scan-shift check-scan-case hierarchy-clocks check-clock-case ir-budget check-ir-case; do \
+	for check in scan-shift check-scan-case reset-state check-reset-case check-targets check-target-cases hierarchy-clocks check-clock-case \
+		ir-budget check-ir-case; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -273,6 +327,15 @@ pictures: $(PARTITION)/place.odb $(TOP)/place.odb
 	$(LAYOUT_VIEW) flow/picture.tcl > $(PARTITION)/logs/picture.log
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TOP)/place.def LAYOUT_IMAGE=$(TOP)/place.png BLOCK_LEFS=$(PARTITION)/prc_partition.lef \
 	$(LAYOUT_VIEW) flow/picture.tcl > $(TOP)/logs/picture.log
+
+# Pictures of the routed levels, kept reduced in doc/images
+final-pictures: $(PARTITION)/final.odb $(TOP)/final.odb
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PARTITION)/final.def LAYOUT_IMAGE=$(PARTITION)/final.png \
+	$(LAYOUT_VIEW) flow/picture.tcl > $(PARTITION)/logs/final_picture.log
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TOP)/final.def LAYOUT_IMAGE=$(TOP)/final.png BLOCK_LEFS=$(PARTITION)/prc_partition.lef \
+	$(LAYOUT_VIEW) flow/picture.tcl > $(TOP)/logs/final_picture.log
+	convert $(PARTITION)/final.png -resize 800x800 doc/images/partition_final.png
+	convert $(TOP)/final.png -resize 1000x1000 doc/images/top_final.png
 
 # The flow's part of continuous integration
 ci-flow: check-place check-floorplan check-cases equivalence early

@@ -180,29 +180,31 @@ foreach net [$block getNets] {
 }
 
 # Scan: no plain flop left, every scan flop on one of four chains from scan_in[i] to scan_out[i], the chains
-# within 1% of each other in length, every scan enable fed from scan_en. Buffers and inverters that repair
-# put on these nets are passed through.
+# within 1% of each other in length, every scan enable fed from scan_en with its own polarity. Buffers and
+# inverters that repair put on these nets are passed through, and each load is returned with the number of
+# inverters before it.
 proc is_repeater {inst} {
-  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+  regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
 }
-proc loads {net} {
+proc loads {net {inverters 0}} {
   set found {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       set inst [$iterm getInst]
       if {[is_repeater $inst]} {
+        set through [expr {$inverters + [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]}]
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend found {*}[loads [$out getNet]]
+            lappend found {*}[loads [$out getNet] $through]
           }
         }
       } else {
-        lappend found $iterm
+        lappend found [list $iterm $inverters]
       }
     }
   }
   foreach bterm [$net getBTerms] {
-    lappend found $bterm
+    lappend found [list $bterm $inverters]
   }
   return $found
 }
@@ -225,7 +227,8 @@ for {set chain 0} {$chain < 4} {incr chain} {
   while {$net ne "NULL"} {
     set next ""
     set ended 0
-    foreach load [loads $net] {
+    foreach entry [loads $net] {
+      set load [lindex $entry 0]
       if {[string match *dbBTerm* $load]} {
         if {[$load getName] eq "scan_out\[$chain\]"} {
           set ended 1
@@ -269,8 +272,9 @@ if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 0.01 *
   fault "chain lengths $lengths differ by more than 1%"
 }
 set enable_loads {}
-foreach load [loads [[$block findBTerm scan_en] getNet]] {
-  if {![string match *dbBTerm* $load]} {
+foreach entry [loads [[$block findBTerm scan_en] getNet]] {
+  lassign $entry load inverters
+  if {![string match *dbBTerm* $load] && $inverters % 2 == 0} {
     dict set enable_loads [[$load getInst] getName]/[[$load getMTerm] getName] 1
   }
 }
