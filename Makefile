@@ -17,7 +17,7 @@ KIT_VIEWS = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_LIBS_SS) $(CELL_LIBS_TT
 export THREADS TECH_LEF CELL_LEF MACRO_LEFS WIRE_RC TRACKS CELL_LIBS_SS CELL_LIBS_TT CELL_LIBS_FF MACRO_LIBS DONT_USE \
 	LAYER_TECH CELL_GDS RCX_RULES LAYOUT_HOOKS
 
-.PHONY: synth floorplan place cts route final top-synth top-floorplan top-place top-cts top-route top-final scan-shift check-scan-case reset-state check-reset-case check-targets check-target-cases hierarchy-clocks check-clock-case ir-budget check-ir-case signoff check-place check-floorplan check-cases equivalence early \
+.PHONY: synth floorplan place cts route final top-synth top-floorplan top-place top-cts top-route top-final scan-shift check-scan-case reset-state check-reset-case check-targets check-target-cases hierarchy-clocks check-clock-case flat-timing check-flat-case ir-budget check-ir-case signoff check-place check-floorplan check-cases equivalence early \
 	congestion pictures final-pictures ci-flow FORCE
 synth: $(PARTITION)/synth.v
 floorplan: $(PARTITION)/floorplan.odb
@@ -204,6 +204,25 @@ check-clock-case: $(PARTITION)/final.odb $(TOP)/final.odb
 	$(call expect_fault,$(HIERARCHY_ENV) TOP_NETLIST=$(PARTITION)/cases/late_partition_clock.v CORNERS=ss $(LAYOUT) \
 		flow/hierarchy_clocks.tcl,late_partition_clock,CLOCKS FAIL)
 
+# Flat timing of both levels together, one session for each corner and mode, and the check seen to fail on
+# constraints whose core clock is 15% faster
+FLAT_ENV = TOP_NETLIST=$(TOP)/final.v PARTITION_NETLIST=$(PARTITION)/final.v TOP_SPEF=$(TOP)/final.spef \
+	PARTITION_SPEF=$(PARTITION)/final.spef
+flat-timing: $(PARTITION)/final.odb $(TOP)/final.odb
+	mkdir -p $(TOP)/logs
+	@status=0; for corner in ss ff; do for mode in func shift; do \
+		log=$(TOP)/logs/flat_$${corner}_$$mode.log; \
+		$(FLAT_ENV) SDC=constraints/prc_top.sdc CORNERS=$$corner SIGNOFF_MODE=$$mode $(LAYOUT) flow/flat_timing.tcl \
+			> $$log 2>&1 || status=1; \
+		grep -A7 "^flat timing" $$log; \
+		grep "^FLAT" $$log || (tail -5 $$log; echo "FLAT FAIL $$corner $$mode: no verdict in $$log"); \
+		grep -q "^FLAT PASS" $$log || status=1; \
+	done; done; exit $$status
+check-flat-case: $(PARTITION)/final.odb $(TOP)/final.odb
+	mkdir -p $(PARTITION)/cases
+	$(call expect_fault,$(FLAT_ENV) SDC=tests/cases/fast_clock.sdc CORNERS=ss SIGNOFF_MODE=func $(LAYOUT) \
+		flow/flat_timing.tcl,fast_clock,FLAT FAIL ss func: setup -)
+
 # The top's supply feed points: bumps over its M9 mesh, for sign-off's power.sources
 signoff/prc_top.bumps.toml: $(TOP)/final.def flow/bumps.py
 	python3 flow/bumps.py $< $@
@@ -279,7 +298,7 @@ signoff: $(PARTITION)/final.odb $(PARTITION_VIEWS) $(TOP)/final.odb signoff/prc_
 	signoff run signoff/prc_partition.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/prc_top.toml -j $(SIGNOFF_JOBS) || status=1; \
 	for check in scan-shift check-scan-case reset-state check-reset-case check-targets check-target-cases hierarchy-clocks check-clock-case \
-		ir-budget check-ir-case; do \
+		flat-timing check-flat-case ir-budget check-ir-case; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
