@@ -97,3 +97,30 @@ says otherwise. Hold is not timed before the clock tree.
      - 0
      - 0
      - 103,799 die
+   * - `signoff-partition-2 <signoff-partition-2.rst>`_
+     - ``d7072a8``
+     - GDS and whole sign-off of the partition: SIGNOFF PASS
+     - +101.0
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - 17,473 die (62.0% of the core)
+   * - `signoff-top-2 <signoff-top-2.rst>`_
+     - ``d7072a8``
+     - GDS and whole sign-off of the top: SIGNOFF PASS
+     - +208.2 (func), +531.9 (shift)
+     - 0
+     - +9.3 (FF, func)
+     - 0
+     - 0
+     - 103,799 die
+   * - `checks-1 <checks-1.rst>`_
+     - ``d7072a8``
+     - own checks on the routed levels: scan shift, reset state, flat timing, clocks, targets
+     - +89.8 (flat)
+     - 0
+     - +9.1 (FF, flat)
+     -
+     -
+     -

@@ -31,10 +31,10 @@ bench-four-state:
 		if [ "$$last" = "BENCH PASS" ]; then echo "PASS $$run"; else echo "FAIL $$run: $$last"; status=1; fi; \
 	done; exit $$status
 
-# Sign-off's lock, design and bench checks at both levels, each in its own folder
+# Sign-off's lock, design, bench and coverage checks at both levels, each in its own folder
 function:
-	signoff run signoff/prc_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/function_top
-	signoff run signoff/prc_partition.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/function_partition
+	signoff run signoff/prc_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage --out build/signoff/function_top
+	signoff run signoff/prc_partition.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage --out build/signoff/function_partition
 
 mutants:
 	signoff run signoff/prc_top.toml -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/mutants_top

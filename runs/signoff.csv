@@ -1,0 +1,30 @@
+name,figure,value
+prc_partition,bench_cycles,95531
+prc_partition,bench_turnaround_cycles,9287
+prc_partition,cell_area_um2,4615.01
+prc_partition,core_area_um2,16894.7
+prc_partition,die_area_um2,17472.6
+prc_partition,excepted_endpoints,0
+prc_partition,exceptions,1
+prc_partition,hold_slack_ns,0.008437
+prc_partition,period_ns,1.176
+prc_partition,power_mw,35.5268
+prc_partition,setup_slack_ns,0.10104
+prc_partition,synth_cells,27341
+prc_partition,timed_endpoints,25356
+prc_partition,wire_length_um,293187
+prc_top,bench_cycles,95531
+prc_top,bench_turnaround_cycles,9287
+prc_top,cell_area_um2,3696.96
+prc_top,core_area_um2,103799
+prc_top,die_area_um2,103799
+prc_top,excepted_endpoints,845
+prc_top,exceptions,9
+prc_top,hold_slack_ns,0.009288
+prc_top,max_delays_ns,10.68
+prc_top,period_ns,1.176
+prc_top,power_mw,190.503
+prc_top,setup_slack_ns,0.208161
+prc_top,synth_cells,13670
+prc_top,timed_endpoints,25271
+prc_top,wire_length_um,488906
