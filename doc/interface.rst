@@ -297,8 +297,10 @@ clocks running. That covers
 the core synchronizer and its two further flops (4 ``clk`` cycles), the two-flop synchronizers that carry
 each domain's reset state to the other (2 cycles of the receiving clock), and the three-flop event and
 handshake synchronizers that must be flushed on the far side (3 cycles of the receiving clock), with
-margin. No port accepts a transfer while the logic behind it is in reset. An access in the first
-cycle after a reset ends is served normally.
+margin. No port accepts a transfer while the logic behind it is in reset. During the core reset
+``snd_ready``, ``wt_valid`` and ``wt_last`` are low, and during the AHB reset the slave holds
+``ahb_hreadyout`` high, ``ahb_hresp`` at OKAY and ``ahb_irq`` low. An access in the first cycle after a
+reset ends is served normally.
 
 Where requests meet
 -------------------
