@@ -124,3 +124,12 @@ says otherwise. Hold is not timed before the clock tree.
      -
      -
      -
+   * - `release-1 <release-1.rst>`_
+     - ``a49086c``
+     - clean clone: ``make signoff`` to GDS at both levels, SIGNOFF PASS twice, every own check
+     - +101.0 / +208.2
+     - 0
+     - +8.4 / +9.3 (FF)
+     - 0
+     - 0
+     - as signoff-partition-2 and signoff-top-2
