@@ -17,7 +17,7 @@ KIT_VIEWS = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_LIBS_SS) $(CELL_LIBS_TT
 export THREADS TECH_LEF CELL_LEF MACRO_LEFS WIRE_RC TRACKS CELL_LIBS_SS CELL_LIBS_TT CELL_LIBS_FF MACRO_LIBS DONT_USE \
 	LAYER_TECH CELL_GDS RCX_RULES LAYOUT_HOOKS
 
-.PHONY: synth floorplan place cts route final top-synth top-floorplan top-place top-cts top-route top-final scan-shift check-scan-case reset-state check-reset-case check-targets check-target-cases hierarchy-clocks check-clock-case flat-timing check-flat-case ir-budget check-ir-case signoff check-place check-floorplan check-cases equivalence early \
+.PHONY: synth floorplan place cts route final top-synth top-floorplan top-place top-cts top-route top-final scan-shift check-scan-case reset-state check-reset-case check-targets check-target-cases hierarchy-clocks check-clock-case boundary-timing boundary-compare check-boundary-case flat-timing check-flat-case ir-budget check-ir-case signoff check-place check-floorplan check-cases equivalence early \
 	congestion pictures final-pictures ci-flow FORCE
 synth: $(PARTITION)/synth.v
 floorplan: $(PARTITION)/floorplan.odb
@@ -212,7 +212,8 @@ flat-timing: $(PARTITION)/final.odb $(TOP)/final.odb
 	mkdir -p $(TOP)/logs
 	@status=0; for corner in ss ff; do for mode in func shift; do \
 		log=$(TOP)/logs/flat_$${corner}_$$mode.log; \
-		$(FLAT_ENV) SDC=constraints/prc_top.sdc CORNERS=$$corner SIGNOFF_MODE=$$mode $(LAYOUT) flow/flat_timing.tcl \
+		$(FLAT_ENV) SDC=constraints/prc_top.sdc CORNERS=$$corner SIGNOFF_MODE=$$mode \
+			PIN_SLACKS=$(TOP)/logs/flat_pins_$${corner}_$$mode.csv $(LAYOUT) flow/flat_timing.tcl \
 			> $$log 2>&1 || status=1; \
 		grep -A7 "^flat timing" $$log; \
 		grep "^FLAT" $$log || (tail -5 $$log; echo "FLAT FAIL $$corner $$mode: no verdict in $$log"); \
@@ -222,6 +223,36 @@ check-flat-case: $(PARTITION)/final.odb $(TOP)/final.odb
 	mkdir -p $(PARTITION)/cases
 	$(call expect_fault,$(FLAT_ENV) SDC=tests/cases/fast_clock.sdc CORNERS=ss SIGNOFF_MODE=func $(LAYOUT) \
 		flow/flat_timing.tcl,fast_clock,FLAT FAIL ss func: setup -)
+
+# Timing across the partitions' ports from their views, as the top's sign-off reads them, for each corner
+# and mode; compared with flat timing in the run records. No prerequisites, so that it can read any build.
+boundary-timing:
+	mkdir -p $(TOP)/logs
+	@status=0; for corner in ss ff; do for mode in func shift; do \
+		log=$(TOP)/logs/boundary_$${corner}_$$mode.log; \
+		upper=$$(echo $$corner | tr a-z A-Z); \
+		env TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/final.spef SDC=constraints/prc_top.sdc \
+			BLOCK_LEFS=$(PARTITION)/prc_partition.lef BLOCK_LIBS_$$upper=$(PARTITION)/prc_partition_$$corner.lib \
+			CORNERS=$$corner SIGNOFF_MODE=$$mode PIN_SLACKS=$(TOP)/logs/view_pins_$${corner}_$$mode.csv \
+			$(LAYOUT) flow/boundary_timing.tcl > $$log 2>&1 || status=1; \
+		grep -A4 "^boundary timing" $$log || (tail -5 $$log; status=1); \
+		grep -q "^BOUNDARY DONE" $$log || status=1; \
+	done; done; exit $$status
+
+# The views against flat timing, pin by pin: setup at SS and hold at FF in both modes, from the pin slacks
+# that boundary-timing and flat-timing write. Register paths may read at most 0.5 ps better from the views,
+# which is the interpolation of the views' tables; port paths 2.5 ps, because the register that their
+# constraints refer to differs between the two ways of timing.
+BOUNDARY_CASES = $(foreach case,ss_func:setup ss_shift:setup ff_func:hold ff_shift:hold,\
+	$(word 1,$(subst :, ,$(case))):$(word 2,$(subst :, ,$(case))):$(TOP)/logs/view_pins_$(word 1,$(subst :, ,$(case))).csv:$(TOP)/logs/flat_pins_$(word 1,$(subst :, ,$(case))).csv)
+boundary-compare:
+	python3 flow/compare_boundary.py 0.5 2.5 $(BOUNDARY_CASES)
+
+# The comparison is seen to fail on pins of views written without the derates
+check-boundary-case:
+	mkdir -p $(PARTITION)/cases
+	$(call expect_fault,python3 flow/compare_boundary.py 0.5 2.5 \
+		ff_func:hold:tests/cases/optimistic_view_pins.csv:tests/cases/optimistic_flat_pins.csv,optimistic_views,BOUNDARY COMPARE FAIL: 4 pins)
 
 # The top's supply feed points: bumps over its M9 mesh, for sign-off's power.sources
 signoff/prc_top.bumps.toml: $(TOP)/final.def flow/bumps.py
@@ -298,7 +329,7 @@ signoff: $(PARTITION)/final.odb $(PARTITION_VIEWS) $(TOP)/final.odb signoff/prc_
 	signoff run signoff/prc_partition.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/prc_top.toml -j $(SIGNOFF_JOBS) || status=1; \
 	for check in scan-shift check-scan-case reset-state check-reset-case check-targets check-target-cases hierarchy-clocks check-clock-case \
-		flat-timing check-flat-case ir-budget check-ir-case; do \
+		flat-timing check-flat-case boundary-timing boundary-compare check-boundary-case ir-budget check-ir-case; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -28,15 +28,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # On-chip variation: 5% on cells and wires, 10% on the memories, whose only view is typical. The timing
-# views for the top leave the derates out, because the top derates the partition as one cell and balances
-# its tree against the views' clock latency.
-if {![info exists ::env(TIMING_VIEW)]} {
-  set_timing_derate -early 0.95
-  set_timing_derate -late 1.05
-  set memories [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
-  set_timing_derate -cell_delay -early 0.90 $memories
-  set_timing_derate -cell_delay -late 1.10 $memories
-}
+# views for the top keep the derates, so that the top reads no check at a partition's inputs better than
+# flat timing does. The top derates the model's arcs once more, which only adds margin.
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set memories [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+set_timing_derate -cell_delay -early 0.90 $memories
+set_timing_derate -cell_delay -late 1.10 $memories
 
 # Drivers and loads: every port faces a top-level register in the channel next to it. The timing views
 # leave the drivers out too, because the model would count them into every arc.

@@ -103,6 +103,30 @@ set hold [section "hold" min]
 section "hold into a partition" min -through $into
 section "hold out of a partition" min -through $out_of
 
+# Worst setup and hold slack through each partition pin, for comparison with the other way of timing. The
+# clock pin is left out, since flat timing sees no data path through it.
+if {[info exists env(PIN_SLACKS)]} {
+  set handle [open $env(PIN_SLACKS) w]
+  puts $handle "pin,direction,setup_ps,hold_ps,setup_at_port,hold_at_port"
+  foreach pin [get_pins -of_objects $partitions -filter "name != clk"] {
+    set slacks {}
+    set at_port {}
+    foreach delay {max min} {
+      set path [lindex [find_timing_paths -path_delay $delay -through $pin] 0]
+      if {$path eq ""} {
+        lappend slacks ""
+        lappend at_port ""
+        continue
+      }
+      lappend slacks [format %.2f [get_property $path slack]]
+      set ends [list [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      lappend at_port [expr {[llength [get_ports -quiet $ends]] > 0}]
+    }
+    puts $handle [join [list [get_full_name $pin] [get_property $pin direction] {*}$slacks {*}$at_port] ,]
+  }
+  close $handle
+}
+
 # Violating endpoints
 set setup_violations [sta::endpoint_violation_count max]
 set hold_violations [sta::endpoint_violation_count min]

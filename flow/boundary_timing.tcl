@@ -1,0 +1,95 @@
+# Timing across the partitions' ports as the top sees it through their timing views, at the corner in
+# CORNERS and the mode in SIGNOFF_MODE, for comparison with flat timing
+
+set corner [expr {[info exists env(CORNERS)] ? $env(CORNERS) : ""}]
+set mode [expr {[info exists env(SIGNOFF_MODE)] ? $env(SIGNOFF_MODE) : ""}]
+proc fail {message} {
+  puts "BOUNDARY FAIL $::corner $::mode: $message"
+  exit 1
+}
+
+# Inputs
+if {[llength $corner] != 1 || $mode ni {func shift}} {
+  fail "CORNERS must name one corner and SIGNOFF_MODE func or shift"
+}
+foreach name [list TOP_NETLIST TOP_SPEF SDC BLOCK_LIBS_[string toupper $corner]] {
+  if {![info exists env($name)] || ![llength $env($name)]} {
+    fail "$name is not set"
+  }
+  foreach file $env($name) {
+    if {![file isfile $file]} {
+      fail "missing input $file"
+    }
+  }
+}
+
+# The top's netlist with the partitions as their views
+source flow/platform.tcl
+read_verilog $env(TOP_NETLIST)
+link_design prc_top
+set partitions [get_cells -filter "ref_name == prc_partition" *]
+if {[llength $partitions] != 4} {
+  fail "the top places [llength $partitions] partitions, not 4"
+}
+if {[catch {read_spef $env(TOP_SPEF)} message]} {
+  fail "$env(TOP_SPEF) does not read ($message)"
+}
+set ::clock_tree_built 1
+if {[catch {source flow/read_constraints.tcl} message]} {
+  fail "$env(SDC) does not read ($message)"
+}
+set_propagated_clock [all_clocks]
+
+# Worst path into and out of a partition
+proc section {title delay args} {
+  set path [lindex [find_timing_paths -path_delay $delay {*}$args -sort_by_slack] 0]
+  if {$path eq ""} {
+    fail "no path for $title"
+  }
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  with_output_to_variable report {
+    report_checks -path_delay $delay -from $start -to $end -format full_clock_expanded -digits 1
+  }
+  if {![regexp {slack \((MET|VIOLATED)\)} $report]} {
+    fail "no report for $title"
+  }
+  puts "\n$title\n$report"
+  lappend ::summary [format "%-25s %+8.1f ps  %s to %s" $title [get_property $path slack] [get_full_name $start] \
+    [get_full_name $end]]
+}
+set into [get_pins -of_objects $partitions -filter "direction == input"]
+set out_of [get_pins -of_objects $partitions -filter "direction == output"]
+set summary {}
+section "setup into a partition" max -to $into
+section "setup out of a partition" max -through $out_of
+section "hold into a partition" min -to $into
+section "hold out of a partition" min -through $out_of
+
+# Worst setup and hold slack through each partition pin, for comparison with the other way of timing. The
+# clock pin is left out, since flat timing sees no data path through it.
+if {[info exists env(PIN_SLACKS)]} {
+  set handle [open $env(PIN_SLACKS) w]
+  puts $handle "pin,direction,setup_ps,hold_ps,setup_at_port,hold_at_port"
+  foreach pin [get_pins -of_objects $partitions -filter "name != clk"] {
+    set slacks {}
+    set at_port {}
+    foreach delay {max min} {
+      set path [lindex [find_timing_paths -path_delay $delay -through $pin] 0]
+      if {$path eq ""} {
+        lappend slacks ""
+        lappend at_port ""
+        continue
+      }
+      lappend slacks [format %.2f [get_property $path slack]]
+      set ends [list [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      lappend at_port [expr {[llength [get_ports -quiet $ends]] > 0}]
+    }
+    puts $handle [join [list [get_full_name $pin] [get_property $pin direction] {*}$slacks {*}$at_port] ,]
+  }
+  close $handle
+}
+
+puts "\nboundary timing from the views at $corner in $mode, worst slack and path"
+puts [join $summary \n]
+puts "BOUNDARY DONE $corner $mode"
