@@ -393,3 +393,6 @@ ci-flow: check-place check-floorplan check-cases equivalence early
 
 COMMA = ,
 .PRECIOUS: %.stamp
+
+# The ECO at the updated kit, on the frozen databases above
+include eco/eco.mk
