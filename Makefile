@@ -396,3 +396,4 @@ COMMA = ,
 
 # The ECO at the updated kit, on the frozen databases above
 include eco/eco.mk
+include flow/cells.mk
