@@ -22,7 +22,7 @@ define eco_stage
 	@grep -E "^(banned|frozen at|repaired|changes|nets routed|no cell)" $(@D)/logs/eco.log
 endef
 
-.PHONY: eco eco-partition eco-top
+.PHONY: eco eco-partition eco-top eco-checks
 eco: $(ECO_TOP)/final.odb
 eco-partition: $(ECO_PARTITION)/final.odb $(ECO_PARTITION_VIEWS)
 eco-top: $(ECO_TOP)/final.odb
@@ -64,3 +64,18 @@ $(ECO_TOP)/final.stamp: private STAGE_INPUTS = $(ECO_TOP)/route.odb $(ECO_PARTIT
 $(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.gds $(ECO_TOP)/final.spef &: $(ECO_TOP)/final.stamp
 	$(call layout_stage,final,$(ECO_TOP_ENV) BLOCK_GDS=$(ECO_PARTITION)/final.gds)
 	@grep -E "^(worst slack|tns)" $(@D)/logs/final.log
+
+# The project's own checks on the ECO build: no banned instance, the change count against the frozen build,
+# and every level check of the frozen build at the updated RC, on the ECO's netlists and parasitics
+ECO_LEVEL_CHECKS = scan-shift reset-state check-targets hierarchy-clocks flat-timing boundary-timing boundary-compare \
+	ir-budget
+eco-checks: $(ECO_TOP)/final.odb
+	@status=0; \
+	$(MAKE) --no-print-directory check-banned ECO_NETLISTS="$(ECO_PARTITION)/final.v $(ECO_TOP)/final.v" || status=1; \
+	$(MAKE) --no-print-directory check-changes || status=1; \
+	for check in $(ECO_LEVEL_CHECKS); do \
+		$(MAKE) --no-print-directory $$check CHECK_PARTITION=$(ECO_PARTITION) CHECK_TOP=$(ECO_TOP) \
+			IR_PARTITION_REPORT=$(SIGNOFF_OUT)/prc_partition_eco/report.json \
+			IR_TOP_REPORT=$(SIGNOFF_OUT)/prc_top_eco/report.json || status=1; \
+	done; \
+	exit $$status

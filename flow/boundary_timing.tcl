@@ -70,22 +70,28 @@ section "hold out of a partition" min -through $out_of
 # clock pin is left out, since flat timing sees no data path through it.
 if {[info exists env(PIN_SLACKS)]} {
   set handle [open $env(PIN_SLACKS) w]
-  puts $handle "pin,direction,setup_ps,hold_ps,setup_at_port,hold_at_port"
+  puts $handle "pin,direction,check,slack_ps,arrival_ps,required_ps,port"
+  # Port paths count from the register at the core clock's mean arrival, which differs between the two ways
+  # of timing: its late and early clock arrival go first
+  set reference [lindex $core [expr {[lsearch $core -reference_pin] + 1}]]
+  puts $handle [join [list reference clk both "" [format %.2f [get_property $reference arrival_max_rise]] \
+    [format %.2f [get_property $reference arrival_min_rise]] [get_full_name $reference]] ,]
   foreach pin [get_pins -of_objects $partitions -filter "name != clk"] {
-    set slacks {}
-    set at_port {}
-    foreach delay {max min} {
+    foreach delay {max min} check {setup hold} {
       set path [lindex [find_timing_paths -path_delay $delay -through $pin] 0]
       if {$path eq ""} {
-        lappend slacks ""
-        lappend at_port ""
+        puts $handle [join [list [get_full_name $pin] [get_property $pin direction] $check "" "" "" ""] ,]
         continue
       }
-      lappend slacks [format %.2f [get_property $path slack]]
-      set ends [list [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-      lappend at_port [expr {[llength [get_ports -quiet $ends]] > 0}]
+      set port none
+      if {[llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]]} {
+        set port start
+      } elseif {[llength [get_ports -quiet [get_full_name [get_property $path endpoint]]]]} {
+        set port end
+      }
+      set times [lmap name {slack arrival required} {format %.2f [get_property $path $name]}]
+      puts $handle [join [list [get_full_name $pin] [get_property $pin direction] $check {*}$times $port] ,]
     }
-    puts $handle [join [list [get_full_name $pin] [get_property $pin direction] {*}$slacks {*}$at_port] ,]
   }
   close $handle
 }
