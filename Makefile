@@ -327,15 +327,18 @@ check-ir-case:
 	mkdir -p $(CHECK_PARTITION)/cases
 	$(call expect_fault,python3 flow/ir_budget.py $(IR_CASES) 3,ir_over_budget,IR BUDGET FAIL)
 
-# Sign-off from a clean checkout: both levels to GDS, sign-off's whole run on each (the partition first, since
-# the top's levels check reads its verdict), then the project's own checks. Every part runs; any failure
-# fails the target.
-signoff: $(PARTITION)/final.odb $(PARTITION_VIEWS) $(TOP)/final.odb signoff/prc_top.bumps.toml
+# Sign-off from a clean checkout: both levels to GDS, then the ECO of both at the updated kit, sign-off's
+# whole run on each of the four (the partition before its top, since the top's levels check reads its
+# verdict), the project's own checks on the frozen build and on the ECO build, and the hand-off views.
+# Every part runs; any failure fails the target.
+signoff: $(PARTITION)/final.odb $(PARTITION_VIEWS) $(TOP)/final.odb signoff/prc_top.bumps.toml $(ECO_TOP)/final.odb
 	@status=0; \
-	signoff run signoff/prc_partition.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/prc_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	for config in prc_partition prc_top prc_partition_eco prc_top_eco; do \
+		signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
 	for check in scan-shift check-scan-case reset-state check-reset-case check-targets check-target-cases hierarchy-clocks check-clock-case \
-		flat-timing check-flat-case boundary-timing boundary-compare check-boundary-case ir-budget check-ir-case; do \
+		flat-timing check-flat-case boundary-timing boundary-compare check-boundary-case ir-budget check-ir-case \
+		check-kit-case check-eco-cases eco-checks handoff; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -37,8 +37,11 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
 
-# Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Drivers and loads. The timing views for chip integration leave the drivers out, because the model would
+# count them into every arc.
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5.0 [all_outputs]
 
 source /opt/signoff/sdc.tcl
