@@ -338,7 +338,7 @@ signoff: $(PARTITION)/final.odb $(PARTITION_VIEWS) $(TOP)/final.odb signoff/prc_
 	done; \
 	for check in scan-shift check-scan-case reset-state check-reset-case check-targets check-target-cases hierarchy-clocks check-clock-case \
 		flat-timing check-flat-case boundary-timing boundary-compare check-boundary-case ir-budget check-ir-case \
-		check-kit-case check-eco-cases eco-checks handoff; do \
+		check-kit-case check-eco-cases check-kept-case eco-checks handoff; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -22,7 +22,7 @@ define eco_stage
 	@grep -E "^(banned|frozen at|repaired|changes|nets routed|no cell)" $(@D)/logs/eco.log
 endef
 
-.PHONY: eco eco-partition eco-top eco-checks
+.PHONY: eco eco-partition eco-top eco-checks check-kept-case
 eco: $(ECO_TOP)/final.odb
 eco-partition: $(ECO_PARTITION)/final.odb $(ECO_PARTITION_VIEWS)
 eco-top: $(ECO_TOP)/final.odb
@@ -65,12 +65,14 @@ $(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.gds $(ECO_TOP)/final.
 	$(call layout_stage,final,$(ECO_TOP_ENV) BLOCK_GDS=$(ECO_PARTITION)/final.gds)
 	@grep -E "^(worst slack|tns)" $(@D)/logs/final.log
 
-# The project's own checks on the ECO build: no banned instance, the change count against the frozen build,
+# The project's own checks on the ECO build: the partition's layout kept as it was frozen (its ECO changes no
+# cell, and sign-off's frozen check refuses a layout equal to its start), no banned instance, the change count against the frozen build,
 # and every level check of the frozen build at the updated RC, on the ECO's netlists and parasitics
 ECO_LEVEL_CHECKS = scan-shift reset-state check-targets hierarchy-clocks flat-timing boundary-timing boundary-compare \
 	ir-budget
 eco-checks: $(ECO_TOP)/final.odb
 	@status=0; \
+	python3 eco/check_kept.py $(PARTITION)/final.def $(ECO_PARTITION)/final.def || status=1; \
 	$(MAKE) --no-print-directory check-banned ECO_NETLISTS="$(ECO_PARTITION)/final.v $(ECO_TOP)/final.v" || status=1; \
 	$(MAKE) --no-print-directory check-changes || status=1; \
 	for check in $(ECO_LEVEL_CHECKS); do \
@@ -79,3 +81,8 @@ eco-checks: $(ECO_TOP)/final.odb
 			IR_TOP_REPORT=$(SIGNOFF_OUT)/prc_top_eco/report.json || status=1; \
 	done; \
 	exit $$status
+
+# The layout comparison is seen to fail on the top, whose ECO changed cells
+check-kept-case: $(ECO_TOP)/final.odb
+	mkdir -p $(ECO_CHECKS)/cases
+	$(call expect_eco_fault,python3 eco/check_kept.py $(TOP)/final.def $(ECO_TOP)/final.def,changed_top,KEPT FAIL: $(ECO_TOP)/final.def differs)
