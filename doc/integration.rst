@@ -135,13 +135,48 @@ and every clock gate is open while ``scan_en`` is high.
 Views delivered
 ---------------
 
-The build delivers the following views:
+``make handoff`` writes the views into ``build/handoff`` from a clean checkout, after ``make signoff`` has
+built the frozen and the ECO build and signed them off. They describe the ECO build at the updated kit
+(M2 to M5 capacitance raised by 12%, the banned SLVT cells unusable), beside the frozen build's netlists.
 
-* the top GDS and its LEF abstract, and the routed partition abstract
-* Liberty timing views at SS and FF
-* the netlists of the frozen build and of the ECO build
-* SPEF, and the timing and IR reports at the updated RC
-* the constraints of the modes ``func`` and ``shift``
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - what it is
+     - how it is written
+   * - ``prc_top.gds``
+     - the top's layout with the partition's layout once, placed four times
+     - merged from the ECO's final database of the top
+   * - ``prc_top.lef``
+     - the top's abstract: outline, pins, and obstructions over every layer it uses
+     - from the ECO's final database
+   * - ``prc_top_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - the top's timing model at each corner, func mode
+     - one session a corner, on the extracted wires, with the on-chip variation derates and without the
+       port drivers
+   * - ``prc_partition.gds``, ``prc_partition.lef``, ``prc_partition_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - the routed partition, its abstract and timing models
+     - as the top's, from the partition's ECO database
+   * - ``netlists/prc_*_frozen.v``, ``netlists/prc_*_eco.v``
+     - the routed netlists of both levels before and after the ECO
+     - written by the final stage of each build
+   * - ``parasitics/prc_*_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - the wires of both levels at the updated RC
+     - extracted with the updated rules. The kit has one set of extraction rules, so the three files of a
+       level are the same
+   * - ``constraints/prc_*_func.sdc``, ``_shift.sdc``
+     - the constraints of each mode as read on the final layouts, with the clock latencies of the built
+       trees
+     - written from the project's constraints with the mode set
+   * - ``reports/prc_partition_eco``, ``reports/prc_top_eco``
+     - sign-off's timing reports for each mode and corner, its IR drop per rail and its figures
+     - copied from the sign-off runs of the ECO build
+
+The timing models keep the 5% derates, so a model's arcs are no faster than the partition's own flat
+timing. The top reads each partition pin from them within 0.2 ps of flat timing on register paths
+(runs/views-1). When the SoC applies its own derates to the models, the block's share counts twice, which
+only adds margin. The partition models carry the latency of its clock tree in their arcs.
 
 The memories have a typical Liberty view only and are derated by 10% in every timing run. The timing of
-paths through them is therefore an estimate.
+paths through them, the block's power and its IR drop are therefore estimates.

@@ -496,7 +496,11 @@ timing at the updated RC, keeping outlines, pins and memories in place. Its netl
 reports stand beside the frozen build's. Any RTL or test change for the ECO is a patch that the build
 applies to a copy, and the frozen design still rebuilds as it was.
 
-The ECO may add, remove or resize at most 4% of a level's standard-cell instances, and every swap counts.
+The ECO may add, remove or resize at most 4% of a level's standard-cell instances, and every swap counts. The
+base is the level's standard-cell instances in its frozen layout, the partition's master counted once,
+without the physical-only fill, decap, tap and end cells and without memories and partitions. The frozen
+build gives 32,157 for the partition and 30,493 for the top, so at most 1,286 and 1,219 changes. The
+changes are counted in the same way, by instance name against the frozen layout (``make check-changes``).
 The frozen build chooses its cells on their merits and states a reason for every cell it bars, and it may
 use banned cells. To keep the swaps within the limit, the frozen build counts the SLVT xp33 AND-OR-invert
 and OR-AND-invert cells and the SLVT flops at each level from the first synthesis on. Before the freeze

@@ -35,3 +35,5 @@ lib = { slow = "$partition/prc_partition_ss.lib", typical = "$partition/prc_part
 [frozen]
 start = "build/flow/prc_top/final.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "placement"]
+except = ["_15966_", "hold17948", "hold17951", "hold18740", "hold19731", "hold20266"]
+reason = "five cells resized by the ECO's slew repair and moved by legalization to fit their new width, and hold20266 moved one site for the added load_slew20424 beside it"
