@@ -4,6 +4,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 include flow/config.mk
 include tests/checks.mk
+include tests/proofs.mk
 include eco/kit.mk
 
 BUILD = build/flow
