@@ -22,6 +22,11 @@ KIT_VIEWS = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_LIBS_SS) $(CELL_LIBS_TT
 export THREADS TECH_LEF CELL_LEF MACRO_LEFS WIRE_RC TRACKS CELL_LIBS_SS CELL_LIBS_TT CELL_LIBS_FF MACRO_LIBS DONT_USE \
 	LAYER_TECH CELL_GDS RCX_RULES LAYOUT_HOOKS
 
+# The ECO at the updated kit on the frozen databases, the hand-off views and the cell classes
+include eco/eco.mk
+include flow/handoff.mk
+include flow/cells.mk
+
 .PHONY: synth floorplan place cts route final top-synth top-floorplan top-place top-cts top-route top-final scan-shift check-scan-case reset-state check-reset-case check-targets check-target-cases hierarchy-clocks check-clock-case boundary-timing boundary-compare check-boundary-case flat-timing check-flat-case ir-budget check-ir-case signoff check-place check-floorplan check-cases equivalence early \
 	congestion pictures final-pictures ci-flow FORCE
 synth: $(PARTITION)/synth.v
@@ -402,8 +407,3 @@ ci-flow: check-place check-floorplan check-cases equivalence early
 
 COMMA = ,
 .PRECIOUS: %.stamp
-
-# The ECO at the updated kit, on the frozen databases above
-include eco/eco.mk
-include flow/cells.mk
-include flow/handoff.mk

@@ -13,18 +13,47 @@ prc_partition,setup_slack_ns,0.10104
 prc_partition,synth_cells,27341
 prc_partition,timed_endpoints,25356
 prc_partition,wire_length_um,293187
+prc_partition_eco,bench_cycles,95531
+prc_partition_eco,bench_turnaround_cycles,9287
+prc_partition_eco,cell_area_um2,4615.01
+prc_partition_eco,core_area_um2,16894.7
+prc_partition_eco,die_area_um2,17472.6
+prc_partition_eco,excepted_endpoints,0
+prc_partition_eco,exceptions,1
+prc_partition_eco,hold_slack_ns,0.008564
+prc_partition_eco,period_ns,1.176
+prc_partition_eco,power_mw,35.6443
+prc_partition_eco,setup_slack_ns,0.092699
+prc_partition_eco,synth_cells,27341
+prc_partition_eco,timed_endpoints,25356
+prc_partition_eco,wire_length_um,293187
 prc_top,bench_cycles,95531
 prc_top,bench_turnaround_cycles,9287
-prc_top,cell_area_um2,3696.96
+prc_top,cell_area_um2,3843.29
 prc_top,core_area_um2,103799
 prc_top,die_area_um2,103799
 prc_top,excepted_endpoints,845
 prc_top,exceptions,9
-prc_top,hold_slack_ns,0.009288
+prc_top,hold_slack_ns,0.007296
 prc_top,max_delays_ns,10.68
 prc_top,period_ns,1.176
-prc_top,power_mw,190.503
-prc_top,setup_slack_ns,0.208161
+prc_top,power_mw,191.044
+prc_top,setup_slack_ns,0.159328
 prc_top,synth_cells,13670
 prc_top,timed_endpoints,25271
-prc_top,wire_length_um,488906
+prc_top,wire_length_um,502718
+prc_top_eco,bench_cycles,95531
+prc_top_eco,bench_turnaround_cycles,9287
+prc_top_eco,cell_area_um2,3843.86
+prc_top_eco,core_area_um2,103799
+prc_top_eco,die_area_um2,103799
+prc_top_eco,excepted_endpoints,845
+prc_top_eco,exceptions,9
+prc_top_eco,hold_slack_ns,0.007578
+prc_top_eco,max_delays_ns,10.68
+prc_top_eco,period_ns,1.176
+prc_top_eco,power_mw,191.176
+prc_top_eco,setup_slack_ns,0.149902
+prc_top_eco,synth_cells,13670
+prc_top_eco,timed_endpoints,25271
+prc_top_eco,wire_length_um,502735
