@@ -85,7 +85,7 @@ two cycles in a row. The monitor failed the mutant's first run after 1,644 ns, p
 in both simulators, and raised the control mutants caught to 20 of 20. It had to sit in the cell, since
 sign-off runs the mutants on a flattened netlist where only the cells keep their module names. Sign-off's
 design check does not allow a bench to reach inside the design, and it failed on the bound monitor
-(``bench/inside``, runs/signoff-top-3's first attempt). The monitor was therefore taken out again, and the
+(``bench/inside``, in a whole run of the top in the working checkout). The monitor was therefore taken out again, and the
 survivor stands with 19 of 20 control mutants caught against a bar of 70%. A test of it needs the gated
 clock as an observable, which the design does not give at its ports. With the monitor the twelve runs took
 32.8 s against 28.0 s without it, run one after the other on the same machine.

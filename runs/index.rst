@@ -133,3 +133,57 @@ says otherwise. Hold is not timed before the clock tree.
      - 0
      - 0
      - as signoff-partition-2 and signoff-top-2
+   * - `views-1 <views-1.rst>`_
+     - ``016a93c``
+     - partition views with derates against flat timing, pin by pin; the top built again on them
+     - +256.4 / +259.0 (into, views / flat)
+     - 0
+     - +79.4 / +81.2 (into, FF)
+     -
+     -
+     -
+   * - `cells-1 <cells-1.rst>`_
+     - ``016a93c``
+     - cell classes of both routed levels and the endpoints behind the hold buffers
+     -
+     -
+     -
+     -
+     -
+     - 4,703 / 4,020 placed cells (partition / top)
+   * - `bench-3 <bench-3.rst>`_
+     - ``7b9bcd1``
+     - mutant survivor proofs: 2 proved, 1 undecided, 2 survivors without a test
+     -
+     -
+     -
+     -
+     -
+     - mutants 26 of 30, 19 of 20 at the top
+   * - `checks-2 <checks-2.rst>`_
+     - ``9db9155``
+     - own checks on the frozen build (database freeze)
+     - +89.8 (flat)
+     - 0
+     - +7.3 (FF, flat)
+     -
+     -
+     -
+   * - `eco-1 <eco-1.rst>`_
+     - ``7cc09fd``
+     - updated kit, frozen build at the updated RC, ECO of both levels and its own checks
+     - +92.7 / +149.9
+     - 0
+     - +8.6 / +7.6 (FF)
+     - 0
+     - 0
+     - 24 cells changed at the top, none in the partition
+   * - `release-2 <release-2.rst>`_
+     - ``db84b44``
+     - clean clone: ``make signoff`` with the ECO, four sign-off runs, every own check, hand-off views
+     - RELEASE2_SETUP
+     - 0
+     - RELEASE2_HOLD
+     - 0
+     - 0
+     - as eco-1
