@@ -181,9 +181,18 @@ says otherwise. Hold is not timed before the clock tree.
    * - `release-2 <release-2.rst>`_
      - ``db84b44``
      - clean clone: ``make signoff`` with the ECO, four sign-off runs, every own check, hand-off views
-     - RELEASE2_SETUP
+     - +101.0 / +159.3
      - 0
-     - RELEASE2_HOLD
+     - +8.4 / +7.3 (FF)
      - 0
      - 0
      - as eco-1
+   * - `bench-4 <bench-4.rst>`_
+     - ``061caf8`` and the harness change
+     - mutant survivor proofs: all 3 proved, both counter-cases found
+     -
+     -
+     -
+     -
+     -
+     - 2 survivors without a test, as bench-3

@@ -5,11 +5,15 @@ PROOF_LIMIT ?= 1800
 
 .PHONY: mutant-proofs check-proof-cases
 
+# The proof files name the mutated copies under build/proofs, so each proof runs from a copy of its file
+# that names PROOFS instead
+
 # A proof passes only with PASS from the model checker; a failure, an error or the time limit fails it
 define proof
 	@mkdir -p $(PROOFS)/$(2)
+	@sed 's|build/proofs/|$(PROOFS)/|' tests/proofs/$(1).sby > $(PROOFS)/$(2)/$(1).sby
 	@start=$$(date +%s); \
-	timeout $(PROOF_LIMIT) sby -f -d $(PROOFS)/$(2)/work tests/proofs/$(1).sby $(3) > $(PROOFS)/$(2)/sby.log 2>&1; \
+	timeout $(PROOF_LIMIT) sby -f -d $(PROOFS)/$(2)/work $(PROOFS)/$(2)/$(1).sby $(3) > $(PROOFS)/$(2)/sby.log 2>&1; \
 	status=$$?; seconds=$$(( $$(date +%s) - start )); \
 	if [ $$status -eq 0 ] && grep -q "DONE (PASS" $(PROOFS)/$(2)/sby.log; then \
 		echo "PROOF PASS $(2) ($$seconds s)"; \
@@ -24,8 +28,9 @@ endef
 # A counter-case passes only when the model checker shows a counterexample
 define counter_case
 	@mkdir -p $(PROOFS)/$(2)
+	@sed 's|build/proofs/|$(PROOFS)/|' tests/proofs/$(1).sby > $(PROOFS)/$(2)/$(1).sby
 	@start=$$(date +%s); \
-	timeout $(PROOF_LIMIT) sby -f -d $(PROOFS)/$(2)/work tests/proofs/$(1).sby $(3) > $(PROOFS)/$(2)/sby.log 2>&1; \
+	timeout $(PROOF_LIMIT) sby -f -d $(PROOFS)/$(2)/work $(PROOFS)/$(2)/$(1).sby $(3) > $(PROOFS)/$(2)/sby.log 2>&1; \
 	seconds=$$(( $$(date +%s) - start )); \
 	if grep -q "DONE (FAIL" $(PROOFS)/$(2)/sby.log && grep -q "failed assertion" $(PROOFS)/$(2)/sby.log; then \
 		echo "CASE PASS $(2): $$(grep -m1 'failed assertion' $(PROOFS)/$(2)/sby.log | sed 's/.*summary: *//') ($$seconds s)"; \

@@ -89,6 +89,26 @@ module partition_operands (
     assign result_tag[1] = result_tag_bits[2*$bits(tag_t)-1:$bits(tag_t)];
     logic [2:0]   read_pending;
 
+`ifdef HISTORY
+    // schedule and channel writer state for the invariants below
+    logic [2:0]        phase;
+    logic signed [7:0] cycle;
+    logic              predict;
+    logic [1:0]        slot;
+    logic [4:0]        group;
+    logic              lock;
+    logic              start_request;
+    logic [1:0]        start_slot;
+    logic [5:0]        job [2];
+    logic [2:0]        job_part [2];
+    logic [1:0]        delay [2];
+    logic [1:0]        active;
+    logic [3:0]        read_row;
+    logic [3:0]        read_timer;
+    logic [2:0]        read_event_bits;
+    logic              beat_valid;
+`endif
+
     prc_partition u_partition (
         .clk        (clk),
         .rst_n      (rst_n),
@@ -126,6 +146,28 @@ module partition_operands (
         .probe_read_pending_0 (read_pending[0]),
         .probe_read_pending_1 (read_pending[1]),
         .probe_read_pending_2 (read_pending[2])
+`ifdef HISTORY
+        ,
+        .probe_phase         (phase),
+        .probe_cycle         (cycle),
+        .probe_predict       (predict),
+        .probe_slot          (slot),
+        .probe_group         (group),
+        .probe_lock          (lock),
+        .probe_start_request (start_request),
+        .probe_start_slot    (start_slot),
+        .probe_job_0         (job[0]),
+        .probe_job_1         (job[1]),
+        .probe_job_part_0    (job_part[0]),
+        .probe_job_part_1    (job_part[1]),
+        .probe_delay_0       (delay[0]),
+        .probe_delay_1       (delay[1]),
+        .probe_active        (active),
+        .probe_read_row      (read_row),
+        .probe_read_timer    (read_timer),
+        .probe_read_event    (read_event_bits),
+        .probe_beat_valid    (beat_valid)
+`endif
     );
 
     // whether each history read register was loaded at the last edge
@@ -134,6 +176,103 @@ module partition_operands (
     always_ff @(posedge clk) begin
         loaded <= read_pending;
     end
+
+`ifdef HISTORY
+    // Invariants of the prediction, proved together with the property. Within the phase every register
+    // of the read timer, the job pointers and the history read registers is a function of the cycle
+    // count, its mode and the slot, which k-induction needs spelled out. The array read_event flattens
+    // with element 0 in its top bit.
+
+    // codes of the schedule's phase_t
+    localparam logic [2:0] PHASE_IDLE = 3'd0;
+    localparam logic [2:0] PHASE_PREDICT = 3'd1;
+    localparam logic [2:0] PHASE_SCALE = 3'd6;
+
+    // whether a memory is read a given number of cycles after the first row read of its position
+    function automatic logic read_at(input int offset, input int position, input logic predicting);
+        int period;
+        period = predicting ? 6 : 2;
+        return (position == 0 || predicting) && offset >= 0 && (offset % period) == 0 && (offset / period) <= 7;
+    endfunction
+
+    always_comb begin
+        int count;
+        int period;
+        int elapsed;
+        count = int'(cycle);
+        period = predict ? 6 : 2;
+        elapsed = count + 2;
+
+        // channel port held off while a frame is predicted
+        if (lock) begin
+            assert (!ch_ready);
+        end
+        if (phase >= PHASE_PREDICT && phase <= PHASE_SCALE && (phase == PHASE_PREDICT || group != 5'd31)) begin
+            assert (lock);
+        end
+        if (phase != PHASE_IDLE) begin
+            assert (slot != 2'd3);
+        end
+        if (start_request) begin
+            assert (start_slot != 2'd3);
+        end
+
+        // reads of H1 and H2, one and two cycles after the read of H0 in the same row
+        assert (read_event_bits[1] == (phase == PHASE_PREDICT && predict && count >= -1 && count <= 41 && ((count + 1) % 6) == 0));
+        assert (read_event_bits[0] == (phase == PHASE_PREDICT && predict && count >= 0 && count <= 42 && (count % 6) == 0));
+
+        if (phase == PHASE_PREDICT) begin
+            assert (count >= -4 && count <= (predict ? 48 : 15));
+
+            // job pointers
+            for (int m = 0; m < 2; m++) begin
+                if (count < 0) begin
+                    assert (job[m] == 6'(m) && job_part[m] == 3'd0 && active[m] && delay[m] == 2'(m));
+                end else if (!predict) begin
+                    assert (job[m] == 6'(2 * count + m) && job_part[m] == 3'd0 && active[m] && delay[m] == 2'(m));
+                end else if (m == 0) begin
+                    if (count <= 47) begin
+                        assert (job[0] == 6'(2 * (count / 3)) && job_part[0] == 3'(count % 3) && active[0] && delay[0] == 2'd0);
+                    end else begin
+                        assert (job[0] == 6'd32 && job_part[0] == 3'd0 && !active[0] && delay[0] == 2'd0);
+                    end
+                end else begin
+                    if (count == 0) begin
+                        assert (job[1] == 6'd1 && job_part[1] == 3'd0 && active[1] && delay[1] == 2'd1);
+                    end else begin
+                        assert (job[1] == 6'(1 + 2 * ((count - 1) / 3)) && job_part[1] == 3'((count - 1) % 3) && active[1] && delay[1] == 2'd0);
+                    end
+                end
+            end
+
+            // read timer from the first row read at cycle -2
+            if (count >= -2) begin
+                assert (read_timer == 4'((period - elapsed % period) % period));
+                assert (read_row == 4'(((elapsed + period - 1) / period > 8) ? 8 : (elapsed + period - 1) / period));
+            end
+
+            // no channel beat is written from cycle -2 on
+            if (count >= -3) begin
+                assert (!ch_ready_before);
+            end
+            if (count >= -2) begin
+                assert (!beat_valid);
+            end
+
+            // read registers: the memory of position p is read at cycle p - 2 + r * period
+            for (int memory = 0; memory < 3; memory++) begin
+                int position;
+                position = (int'(slot) - memory + 3) % 3;
+                if (count >= -1) begin
+                    assert (read_pending[memory] == read_at(count + 1 - position, position, predict));
+                end
+                if (count >= 0) begin
+                    assert (loaded[memory] == read_at(count - position, position, predict));
+                end
+            end
+        end
+    end
+`endif
 
     for (genvar m = 0; m < 2; m++) begin : g_select
         tag_t     tag_a;
