@@ -335,16 +335,20 @@ check-ir-case:
 
 # Sign-off from a clean checkout: both levels to GDS, then the ECO of both at the updated kit, sign-off's
 # whole run on each of the four (the partition before its top, since the top's levels check reads its
-# verdict), the project's own checks on the frozen build and on the ECO build, and the hand-off views.
-# Every part runs; any failure fails the target.
+# verdict), the project's own checks on the frozen build and on the ECO build, the mutant proofs, and the
+# hand-off views with their comparison against flat timing. Every part runs; any failure fails the target.
+# SIGNOFF_FLAGS=--release applies the release bars to all four runs.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_FLAGS ?=
 signoff: $(PARTITION)/final.odb $(PARTITION_VIEWS) $(TOP)/final.odb signoff/prc_top.bumps.toml $(ECO_TOP)/final.odb
 	@status=0; \
 	for config in prc_partition prc_top prc_partition_eco prc_top_eco; do \
-		signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) || status=1; \
+		signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	for check in scan-shift check-scan-case reset-state check-reset-case check-targets check-target-cases hierarchy-clocks check-clock-case \
 		flat-timing check-flat-case boundary-timing boundary-compare check-boundary-case ir-budget check-ir-case \
-		check-kit-case check-eco-cases check-kept-case eco-checks handoff; do \
+		check-kit-case check-eco-cases check-kept-case eco-checks mutant-proofs check-proof-cases \
+		handoff handoff-compare check-handoff-case; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
