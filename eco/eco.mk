@@ -15,11 +15,13 @@ ECO_TOP_ENV = RESULTS=$(ECO_TOP) SDC=constraints/prc_top.sdc $(ECO_KIT) BLOCK_LE
 	BLOCK_LIBS_SS=$(ECO_PARTITION)/prc_partition_ss.lib BLOCK_LIBS_TT=$(ECO_PARTITION)/prc_partition_tt.lib \
 	BLOCK_LIBS_FF=$(ECO_PARTITION)/prc_partition_ff.lib
 
-# The ECO stage: eco/eco.tcl on a level's frozen database
+# The ECO stage: eco/eco.tcl on a level's frozen database. Where no cell changes, the database is a copy of
+# the frozen one with its date, so the target is touched, or every later call would run the stage again.
 define eco_stage
 	mkdir -p $(@D)/logs
 	$(1) $(LAYOUT) -log $(@D)/logs/eco.log eco/eco.tcl > /dev/null 2>&1 || (tail -20 $(@D)/logs/eco.log; exit 1)
 	@grep -E "^(banned|frozen at|repaired|changes|nets routed|no cell)" $(@D)/logs/eco.log
+	@touch $@
 endef
 
 .PHONY: eco eco-partition eco-top eco-checks check-kept-case
