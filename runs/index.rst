@@ -196,3 +196,12 @@ says otherwise. Hold is not timed before the clock tree.
      -
      -
      - 2 survivors without a test, as bench-3
+   * - `release-3 <release-3.rst>`_
+     - ``e3ebda0``
+     - clean clone: ``make signoff`` with the ECO, four sign-off runs, every own check, the mutant proofs, hand-off views and their comparison; ``--release`` on each configuration
+     - +101.0 / +159.3 (ECO +92.7 / +149.9)
+     - 0
+     - +8.4 / +7.3 (ECO +8.6 / +7.6, FF)
+     - 0
+     - 0
+     - as eco-1
