@@ -5,6 +5,7 @@ include tools/tools.mk
 include flow/config.mk
 include tests/checks.mk
 include tests/proofs.mk
+include tests/units.mk
 include eco/kit.mk
 
 BUILD = build/flow
