@@ -179,9 +179,9 @@ timing. The top reads each partition pin from them within 0.2 ps of flat timing 
 only adds margin. The partition models carry the latency of its clock tree in their arcs.
 
 The top's models are compared port by port with flat timing of the ECO build across both levels, setup
-at SS and hold at FF in func (``make handoff-compare``). No port reads better from a model by more than
-0.5 ps. Inputs agree to 0.1 ps, and outputs read up to 53 ps worse from the models, which is the clock
-reconvergence credit that flat timing gives and a model can't carry.
+and hold at each of the three corners in func (``make handoff-compare``). No port reads better from a
+model by more than 0.5 ps. Inputs agree to 0.1 ps, and outputs read up to 53 ps worse from the models,
+which is the clock reconvergence credit that flat timing gives and a model can't carry.
 
 Two inputs need a correction. ``rst_n`` and the crossing of ``ahb_hresetn`` into the ``clk`` domain are
 bounded by a maximum delay that ignores clock latency, while a model writes its checks against its clock
@@ -192,8 +192,10 @@ the port's worst path under the bound. The log of each model lists the values. T
 pin in the usual way, these two arcs are then pessimistic by up to the latency spread, which costs
 nothing on an asynchronous reset and a reset crossing. Their hold and removal arcs are unchanged.
 
-Not compared: the TT models, shift mode, the clock pins' own entries (latency, minimum period and pulse
-width), and the three unread AHB inputs and the two test inputs, which have no path in func.
+Not compared: the clock pins' own entries (latency, minimum period and pulse width), and the three
+unread AHB inputs and the two test inputs, which have no path in func. The models are written for func
+only. Shift timing at the top is signed off on the layout, and chip integration gets it from the shift
+SDC with the netlists and parasitics, not from a model.
 
 The memories have a typical Liberty view only and are derated by 10% in every timing run. The timing of
 paths through them, the block's power and its IR drop are therefore estimates.

@@ -57,7 +57,7 @@ handoff: $(ECO_TOP)/final.odb $(ECO_PARTITION_VIEWS)
 		|| { echo "HANDOFF FAIL: a timing model or the top's abstract is missing"; exit 1; }
 	@echo "HANDOFF DONE: $$(find $(HANDOFF) -type f | wc -l) files in $(HANDOFF)"
 
-# The top's models against flat timing of the ECO build, port by port: setup at SS and hold at FF in func,
+# The top's models against flat timing of the ECO build, port by port: setup and hold at each corner in func,
 # without the port drivers on either side, as the models are written. Each port's slack is taken from the
 # clock arrival at the reference register of its budget, which flat timing finds inside the design and the
 # model's shell lacks. The timer gives no reconvergence credit between that register and the one that
@@ -82,16 +82,20 @@ define top_model_slacks
 		SHELL_NETLIST=$(3)_shell.v,$(2),$(3))
 endef
 
+# Model and flat port slacks at one corner
+define corner_port_slacks
+	$(call top_model_slacks,$(HANDOFF_COMPARE),$(1),$(HANDOFF_COMPARE)/model_ports_$(1))
+	$(call top_port_slacks,$(TOP_FLAT_ENV),$(1),$(HANDOFF_COMPARE)/flat_ports_$(1))
+
+endef
+HANDOFF_COMPARISONS = $(foreach corner,$(HANDOFF_CORNERS),$(foreach check,setup hold,\
+	$(corner)_func_$(check):$(check):$(HANDOFF_COMPARE)/model_ports_$(corner).csv:$(HANDOFF_COMPARE)/flat_ports_$(corner).csv))
+
 handoff-compare:
 	mkdir -p $(HANDOFF_COMPARE)/logs
-	$(call top_models,$(HANDOFF_COMPARE),ss ff,$(HANDOFF_COMPARE)/logs)
-	$(call top_model_slacks,$(HANDOFF_COMPARE),ss,$(HANDOFF_COMPARE)/model_ports_ss)
-	$(call top_model_slacks,$(HANDOFF_COMPARE),ff,$(HANDOFF_COMPARE)/model_ports_ff)
-	$(call top_port_slacks,$(TOP_FLAT_ENV),ss,$(HANDOFF_COMPARE)/flat_ports_ss)
-	$(call top_port_slacks,$(TOP_FLAT_ENV),ff,$(HANDOFF_COMPARE)/flat_ports_ff)
-	python3 flow/compare_top_views.py $(TOP_VIEW_TOLERANCE) \
-		ss_func:setup:$(HANDOFF_COMPARE)/model_ports_ss.csv:$(HANDOFF_COMPARE)/flat_ports_ss.csv \
-		ff_func:hold:$(HANDOFF_COMPARE)/model_ports_ff.csv:$(HANDOFF_COMPARE)/flat_ports_ff.csv
+	$(call top_models,$(HANDOFF_COMPARE),$(HANDOFF_CORNERS),$(HANDOFF_COMPARE)/logs)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call corner_port_slacks,$(corner)))
+	python3 flow/compare_top_views.py $(TOP_VIEW_TOLERANCE) $(HANDOFF_COMPARISONS)
 
 # The comparison is seen to fail on models whose setup and hold checks at snd_valid are 1 ps faster. It
 # reads the models and flat slacks that handoff-compare wrote, and the faster port must be the only one
