@@ -40,7 +40,7 @@ mutants:
 	signoff run signoff/prc_top.toml -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/mutants_top
 
 # Continuous integration: the test command of the README
-ci: model-check unit-benches check-unit-mutants function mutants ci-flow
+ci: model-check unit-benches check-unit-mutants partition-checks check-partition-mutants function mutants ci-flow
 
 # Sizing trial: the partition synthesized with each multiplier count, from a copy of the RTL whose
 # NUM_CMULT default is changed (the design itself is instantiated without parameter overrides)

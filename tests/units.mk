@@ -43,3 +43,43 @@ check-unit-mutants:
 	$(call unit_mutant_run,$(UNIT_WEIGHTS_LIB) $(UNITS)/mutants/gate_valid/prc_weight_registers.sv $(UNIT_WEIGHTS_TB),prc_weight_registers_tb,gate_valid)
 	$(call unit_mutant,rtl/prc_weight_registers.sv,32,= write_valid[WRITER] && (write_dest[WRITER] == DEST_WEIGHT) && (write_index[WRITER] == 5'(e));,= 1'b1;,$(UNITS)/mutants/gate_open/prc_weight_registers.sv)
 	$(call unit_mutant_run,$(UNIT_WEIGHTS_LIB) $(UNITS)/mutants/gate_open/prc_weight_registers.sv $(UNIT_WEIGHTS_TB),prc_weight_registers_tb,gate_open)
+
+# The partition's unit bench with the checks of state that its ports do not show, over whole frames against
+# the reference model, and a run with a core reset in mid-frame. Sign-off's draw for the partition leaves
+# three mutants that change only that state.
+PARTITION_BENCH_FILES = model/cells/ICGx1_ASAP7_75t_L.sv model/cells/AND2x2_ASAP7_75t_L.sv model/ram/fakeram_256x128.sv \
+	model/ram/fakeram7_64x256.sv model/prc_model_pkg.sv \
+	$(shell python3 -c "import json; print(' '.join(json.load(open('designs/prc_partition.json'))['files']))")
+PARTITION_BENCH = tests/partition/prc_partition_checks.sv tests/partition/prc_partition_tb.sv
+PARTITION_BENCH_RUNS = +seed=1,+frames=3 +seed=2,+frames=4,+reset_frame=2
+
+.PHONY: partition-checks check-partition-mutants
+
+partition-checks:
+	mkdir -p $(UNITS)
+	@for run in $(PARTITION_BENCH_RUNS); do \
+		log=$(UNITS)/prc_partition_$$(echo $$run | tr -d '+' | tr ',=' '_-').log; \
+		$(SIMULATOR) $(PARTITION_BENCH_FILES) $(PARTITION_BENCH) --top prc_partition_tb --seed 1 $$(echo $$run | tr ',' ' ') \
+			> $$log 2>&1 || { grep -m5 "FAIL\|rror" $$log; echo "UNIT FAIL $$log"; exit 1; }; \
+		grep -q "^BENCH PASS" $$log && grep "^CHECKS PASS" $$log || { tail -5 $$log; echo "UNIT FAIL $$log"; exit 1; }; \
+	done
+
+# A mutant run of the partition bench must fail on one of the checks: mutated file, case name
+define partition_mutant_run
+	@if $(SIMULATOR) $(filter-out $(patsubst $(UNITS)/mutants/$(2)/%,%,$(1)),$(PARTITION_BENCH_FILES)) $(1) $(PARTITION_BENCH) --top prc_partition_tb --seed 1 \
+		+seed=1 +frames=3 > $(UNITS)/mutants/$(2).log 2>&1; then echo "$(2): the bench passed a mutant"; exit 1; fi
+	@grep -q "CHECK FAIL" $(UNITS)/mutants/$(2).log || (tail -5 $(UNITS)/mutants/$(2).log; echo "$(2): no CHECK FAIL"; exit 1)
+	@echo "$(2): caught, $$(grep -m1 'CHECK FAIL' $(UNITS)/mutants/$(2).log | sed 's/.*CHECK FAIL: //')"
+endef
+
+# prc_partition.sv:141, the reset term of the compute clock gate's enable inverted
+# prc_schedule.sv:625, the reset of a job pointer's part lost
+# prc_schedule.sv:697-700, the Cholesky step cleared in the cycles of the Gram phase that do not end it
+check-partition-mutants:
+	$(call unit_mutant,rtl/prc_partition.sv,141,(ctl_busy || reset),(ctl_busy || !reset),$(UNITS)/mutants/compute_gate/rtl/prc_partition.sv)
+	$(call partition_mutant_run,$(UNITS)/mutants/compute_gate/rtl/prc_partition.sv,compute_gate)
+	$(call unit_mutant,rtl/prc_schedule.sv,625,job_part[m] <= '0;,job_part[m] <= job_part[m];,$(UNITS)/mutants/job_part_reset/rtl/prc_schedule.sv)
+	$(call partition_mutant_run,$(UNITS)/mutants/job_part_reset/rtl/prc_schedule.sv,job_part_reset)
+	$(call unit_mutant,rtl/prc_schedule.sv,697,GRAM: begin,GRAM: begin if (!phase_done) step <= '0;,$(UNITS)/mutants/gram_step/first.sv)
+	$(call unit_mutant,$(UNITS)/mutants/gram_step/first.sv,700,step <= '0;,,$(UNITS)/mutants/gram_step/rtl/prc_schedule.sv)
+	$(call partition_mutant_run,$(UNITS)/mutants/gram_step/rtl/prc_schedule.sv,gram_step)

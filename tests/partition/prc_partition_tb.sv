@@ -72,6 +72,9 @@ module prc_partition_tb;
         .tap_rdata (tap_rdata)
     );
 
+    // state that the ports do not show
+    prc_partition_checks u_checks ();
+
     initial begin
         clk = 1'b0;
         forever #(PERIOD / 2) clk = !clk;
