@@ -349,7 +349,7 @@ signoff: $(PARTITION)/final.odb $(PARTITION_VIEWS) $(TOP)/final.odb signoff/prc_
 	for check in scan-shift check-scan-case reset-state check-reset-case check-targets check-target-cases hierarchy-clocks check-clock-case \
 		flat-timing check-flat-case boundary-timing boundary-compare check-boundary-case ir-budget check-ir-case \
 		check-kit-case check-eco-cases check-kept-case eco-checks mutant-proofs check-proof-cases \
-		handoff handoff-compare check-handoff-case; do \
+		handoff handoff-compare check-handoff-case unit-benches check-unit-mutants partition-checks check-partition-mutants; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

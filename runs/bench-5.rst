@@ -1,7 +1,7 @@
 Unit benches for the open mutant survivors
 ==========================================
 
-Commits ``60caefe`` (top) and the one that adds ``make partition-checks`` (partition). Commands: ``make
+Commits ``60caefe`` (top) and ``9175e5a`` (partition). Commands: ``make
 unit-benches``, ``make check-unit-mutants``, ``make partition-checks`` and ``make check-partition-mutants``.
 
 Two of sign-off's mutants survive the top's bench (runs/bench-3). Bit 21 of the turnaround counter needs
