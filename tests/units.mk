@@ -1,6 +1,7 @@
-# Unit benches of the two modules whose mutants the top's bench leaves alive, in the four-state simulator,
-# and the same benches on each survivor's mutated copy, which must fail. A bench passes only when the run
-# exits cleanly and prints its UNIT PASS line.
+# Unit benches and their mutants
+
+# A bench passes only when the run exits cleanly and prints its pass line. Each survivor of sign-off's
+# draw is written as a mutated copy, and the bench must fail on it.
 
 UNITS = build/units
 UNIT_COUNTER = rtl/prc_counter.sv tests/units/prc_counter_tb.sv
@@ -44,9 +45,7 @@ check-unit-mutants:
 	$(call unit_mutant,rtl/prc_weight_registers.sv,32,= write_valid[WRITER] && (write_dest[WRITER] == DEST_WEIGHT) && (write_index[WRITER] == 5'(e));,= 1'b1;,$(UNITS)/mutants/gate_open/prc_weight_registers.sv)
 	$(call unit_mutant_run,$(UNIT_WEIGHTS_LIB) $(UNITS)/mutants/gate_open/prc_weight_registers.sv $(UNIT_WEIGHTS_TB),prc_weight_registers_tb,gate_open)
 
-# The partition's unit bench with the checks of state that its ports do not show, over whole frames against
-# the reference model, and a run with a core reset in mid-frame. Sign-off's draw for the partition leaves
-# three mutants that change only that state.
+# Partition bench with its inside checks, and a run with a core reset in mid-frame
 PARTITION_BENCH_FILES = model/cells/ICGx1_ASAP7_75t_L.sv model/cells/AND2x2_ASAP7_75t_L.sv model/ram/fakeram_256x128.sv \
 	model/ram/fakeram7_64x256.sv model/prc_model_pkg.sv \
 	$(shell python3 -c "import json; print(' '.join(json.load(open('designs/prc_partition.json'))['files']))")

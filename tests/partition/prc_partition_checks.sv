@@ -1,6 +1,4 @@
-// Checks inside the partition that its ports do not show, for the partition's unit bench. Three mutants
-// of sign-off's draw change only this state: the compute clock's gating, the reset of the schedule's job
-// pointers, and the hold of the Cholesky step outside its phase changes.
+// Partition state that its ports do not show
 `timescale 1ps / 1ps
 module prc_partition_checks;
 

@@ -1,6 +1,4 @@
-// Unit bench of the byte counter against a plain 32-bit count. The turnaround counter's bit 21 needs 2^21
-// steps from a load, which the top's bench cannot afford, so this bench counts from zero through 2^22
-// steps, and then runs random loads, clears and increments, with loads just below every byte carry.
+// Byte counter against a plain 32-bit count
 module prc_counter_tb;
 
     logic        clk = 1'b0;
@@ -66,7 +64,8 @@ module prc_counter_tb;
         @(posedge clk);
         checking = 1'b1;
 
-        // from zero through 2^22 increments, every one of them
+        // From zero through 2^22 increments. The upper bits of the turnaround count are reached only
+        // here, since the top's bench has no room for a stall of 2^21 cycles.
         step(1'b0, 1'b0, '0, 1'b1);
         repeat ((1 << 22) + 8) @(posedge clk);
 

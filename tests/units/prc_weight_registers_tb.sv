@@ -1,7 +1,4 @@
-// Unit bench of the gated weight registers against a plain array: an entry takes its writer's value only
-// in a cycle whose write is valid, goes to the weights and names that entry, or while scan_en holds its
-// clock gate open. Most cycles present a write that lacks one of the three, so that a clock gate that
-// opens without its whole enable changes an entry that the bench then reads back.
+// Gated weight registers against a plain array
 module prc_weight_registers_tb;
     import prc_partition_pkg::*;
 
@@ -96,6 +93,8 @@ module prc_weight_registers_tb;
             end else if (($urandom % 8) == 0) begin
                 scan_en = 1'b0;
             end
+            // Most writes lack the valid or the destination term of the enable, so that a clock gate
+            // that opens without its whole enable changes an entry that is read back later.
             for (int w = 0; w < NUM_CMULT; w++) begin
                 automatic int unsigned kind = $urandom % 8;
                 write_valid[w] = (kind == 0) || (kind == 1);
