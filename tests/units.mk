@@ -36,12 +36,15 @@ define unit_mutant_run
 endef
 
 # prc_counter.sv:38, bit 21 of the count's next value stuck at 0 (byte 2, bit 5)
-# prc_weight_registers.sv:32, the clock gate's enable without its valid term, and stuck at 1
+# prc_weight_registers.sv:32, the clock gate's enable without its valid term, without its valid and
+# destination terms (sign-off's survivor), and stuck at 1
 check-unit-mutants:
 	$(call unit_mutant,rtl/prc_counter.sv,38,count[8*b+7:8*b] + {7'd0$(COMMA) carry};,(count[8*b+7:8*b] + {7'd0$(COMMA) carry}) & ((b == 2) ? 8'hdf : 8'hff);,$(UNITS)/mutants/counter_bit21/prc_counter.sv)
 	$(call unit_mutant_run,$(UNITS)/mutants/counter_bit21/prc_counter.sv tests/units/prc_counter_tb.sv,prc_counter_tb,counter_bit21)
 	$(call unit_mutant,rtl/prc_weight_registers.sv,32,write_valid[WRITER] && ,,$(UNITS)/mutants/gate_valid/prc_weight_registers.sv)
 	$(call unit_mutant_run,$(UNIT_WEIGHTS_LIB) $(UNITS)/mutants/gate_valid/prc_weight_registers.sv $(UNIT_WEIGHTS_TB),prc_weight_registers_tb,gate_valid)
+	$(call unit_mutant,rtl/prc_weight_registers.sv,32,write_valid[WRITER] && (write_dest[WRITER] == DEST_WEIGHT) && ,1'b1 && ,$(UNITS)/mutants/gate_valid_dest/prc_weight_registers.sv)
+	$(call unit_mutant_run,$(UNIT_WEIGHTS_LIB) $(UNITS)/mutants/gate_valid_dest/prc_weight_registers.sv $(UNIT_WEIGHTS_TB),prc_weight_registers_tb,gate_valid_dest)
 	$(call unit_mutant,rtl/prc_weight_registers.sv,32,= write_valid[WRITER] && (write_dest[WRITER] == DEST_WEIGHT) && (write_index[WRITER] == 5'(e));,= 1'b1;,$(UNITS)/mutants/gate_open/prc_weight_registers.sv)
 	$(call unit_mutant_run,$(UNIT_WEIGHTS_LIB) $(UNITS)/mutants/gate_open/prc_weight_registers.sv $(UNIT_WEIGHTS_TB),prc_weight_registers_tb,gate_open)
 
