@@ -35,6 +35,9 @@ bench stops with its own failure line.
      - caught: count 00000000, expected 00200000 after 2,097,153 cycles
    * - weight registers, enable without its valid term (``prc_weight_registers.sv:32``)
      - caught: entry 7 reads back another writer's value
+   * - weight registers, enable with its valid and destination terms stuck at 1 (sign-off's survivor,
+       same line, added in ``c74ccbf``)
+     - caught: entry 7 reads back another writer's value
    * - weight registers, enable stuck at 1 (same line)
      - caught: entry 24 reads back another writer's value
 
@@ -85,6 +88,14 @@ the Gram phase's other cycles, and needs a check to fail on each.
      - caught: step went from 7 to 0 without a phase change
 
 The five runs take about three seconds and are part of ``make ci``.
+
+A fourth partition mutant, ``prc_operand_select.sv:139`` (the weight bit of multiplier 1's second-operand
+tag stuck at 0), is set aside by sign-off in most runs as changing nothing that an output uses. In the
+release run (runs/release-4) that analysis did not finish, and it counted as a survivor. Clearing the bit
+can only make a bypass match where the committed design has none, so the bypass property of runs/bench-3
+is now also proved on the partition with this mutant (``make mutant-proofs``, proof ``bypass_weight``,
+added in the commit after ``c74ccbf``): PROOF PASS in 262 s. A valid product therefore reads the same
+second operand in both designs. The step from there to the outputs is argued as for the other two proofs.
 
 Sign-off's mutant figures are unchanged (26 of 30 and 19 of 20 at the top, 29 of 30 and 18 of 20 in the
 partition), because its draw runs only the top's bench, and these mutants stay survivors there. What

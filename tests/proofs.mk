@@ -11,7 +11,7 @@ PROOF_LIMIT ?= 1800
 # A proof passes only with PASS from the model checker; a failure, an error or the time limit fails it
 define proof
 	@mkdir -p $(PROOFS)/$(2)
-	@sed 's|build/proofs/|$(PROOFS)/|' tests/proofs/$(1).sby > $(PROOFS)/$(2)/$(1).sby
+	@sed -e 's|build/proofs/|$(PROOFS)/|' $(4) tests/proofs/$(1).sby > $(PROOFS)/$(2)/$(1).sby
 	@start=$$(date +%s); \
 	timeout $(PROOF_LIMIT) sby -f -d $(PROOFS)/$(2)/work $(PROOFS)/$(2)/$(1).sby $(3) > $(PROOFS)/$(2)/sby.log 2>&1; \
 	status=$$?; seconds=$$(( $$(date +%s) - start )); \
@@ -52,10 +52,18 @@ $(PROOFS)/readout_case/prc_readout.sv: rtl/prc_readout.sv tests/proofs/mutate.py
 # prc_operand_select.sv:188 and prc_sram_256x128.sv:29 act only where a valid product meets a result
 # bypass on its second operand, or reads element 0 of a history read register that was not loaded at
 # the edge before; both are proved never to happen in the partition from its reset
-mutant-proofs: $(PROOFS)/readout/prc_readout.sv
+#
+# prc_operand_select.sv:139 clears the weight bit of multiplier 1's second-operand tag, which could only
+# make a bypass match where there was none, so the bypass property is proved on the mutated partition too
+$(PROOFS)/bypass_weight/prc_operand_select.sv: rtl/prc_operand_select.sv tests/proofs/mutate.py
+	@mkdir -p $(@D)
+	python3 tests/proofs/mutate.py $< 139 'tag_b_next.weight = ' 'tag_b_next.weight = NEWTON && ' $@
+
+mutant-proofs: $(PROOFS)/readout/prc_readout.sv $(PROOFS)/bypass_weight/prc_operand_select.sv
 	$(call proof,readout,readout,proof)
 	$(call proof,partition_operands,bypass,bypass)
 	$(call proof,partition_operands,history,history)
+	$(call proof,partition_operands,bypass_weight,bypass,-e 's|^rtl/prc_operand_select.sv$$|$(PROOFS)/bypass_weight/prc_operand_select.sv|')
 
 check-proof-cases: $(PROOFS)/readout_case/prc_readout.sv
 	$(call counter_case,readout,readout_case,case)
