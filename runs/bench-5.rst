@@ -94,7 +94,7 @@ tag stuck at 0), is set aside by sign-off in most runs as changing nothing that 
 release run (runs/release-4) that analysis did not finish, and it counted as a survivor. Clearing the bit
 can only make a bypass match where the committed design has none, so the bypass property of runs/bench-3
 is now also proved on the partition with this mutant (``make mutant-proofs``, proof ``bypass_weight``,
-added in the commit after ``c74ccbf``): PROOF PASS in 262 s. A valid product therefore reads the same
+added in ``66f18e8``): PROOF PASS in 262 s. A valid product therefore reads the same
 second operand in both designs. The step from there to the outputs is argued as for the other two proofs.
 
 Sign-off's mutant figures are unchanged (26 of 30 and 19 of 20 at the top, 29 of 30 and 18 of 20 in the
