@@ -205,3 +205,21 @@ says otherwise. Hold is not timed before the clock tree.
      - 0
      - 0
      - as eco-1
+   * - `bench-5 <bench-5.rst>`_
+     - ``60caefe`` to ``66f18e8``
+     - unit benches and inside checks for the mutant survivors, with their written mutants; proof of the bypass on the mutated tag
+     -
+     -
+     -
+     -
+     -
+     - as eco-1
+   * - `release-4 <release-4.rst>`_
+     - ``350c554``
+     - release 1.0, clean clone: ``make signoff`` at the release bars with the ECO, every own check, the mutant proofs, unit benches, hand-off views and their comparison at every corner
+     - +101.0 / +159.3 (ECO +92.7 / +149.9)
+     - 0
+     - +8.4 / +7.3 (ECO +8.6 / +7.6, FF)
+     - 0
+     - 0
+     - as eco-1

@@ -37,7 +37,7 @@ prc_top,exceptions,9
 prc_top,hold_slack_ns,0.007296
 prc_top,max_delays_ns,10.68
 prc_top,period_ns,1.176
-prc_top,power_mw,191.044
+prc_top,power_mw,190.574
 prc_top,setup_slack_ns,0.159328
 prc_top,synth_cells,13670
 prc_top,timed_endpoints,25271
