@@ -25,10 +25,12 @@ export THREADS TECH_LEF CELL_LEF MACRO_LEFS WIRE_RC TRACKS CELL_LIBS_SS CELL_LIB
 
 # The ECO at the updated kit on the frozen databases, the hand-off views and the cell classes
 include eco/eco.mk
-include flow/handoff.mk
 include flow/cells.mk
+include flow/r11.mk
+include flow/handoff.mk
+include flow/abstracts.mk
 
-.PHONY: synth floorplan place cts route final top-synth top-floorplan top-place top-cts top-route top-final scan-shift check-scan-case reset-state check-reset-case check-targets check-target-cases hierarchy-clocks check-clock-case boundary-timing boundary-compare check-boundary-case flat-timing check-flat-case ir-budget check-ir-case signoff check-place check-floorplan check-cases equivalence early \
+.PHONY: synth floorplan place cts route final top-synth top-floorplan top-place top-cts top-route top-final scan-shift check-scan-case reset-state check-reset-case check-targets check-target-cases hierarchy-clocks check-clock-case boundary-timing boundary-compare check-boundary-case flat-timing check-flat-case ir-budget check-ir-case signoff signoff-1.0 release-1.0-layouts check-place check-floorplan check-cases equivalence early \
 	congestion pictures final-pictures ci-flow FORCE
 synth: $(PARTITION)/synth.v
 floorplan: $(PARTITION)/floorplan.odb
@@ -71,7 +73,7 @@ $(PARTITION)/floorplan.odb: $(PARTITION)/floorplan.stamp
 
 # Placement with the scan chains stitched by location
 $(PARTITION)/place.stamp: private STAGE_INPUTS = $(PARTITION)/floorplan.odb constraints/prc_partition.sdc $(KIT_VIEWS) \
-	flow/platform.tcl flow/read_constraints.tcl flow/partition_place.tcl flow/scan_stitch.tcl
+	flow/platform.tcl flow/read_constraints.tcl flow/partition_place.tcl flow/scan_stitch.tcl $(LAYOUT_HOOKS)
 $(PARTITION)/place.stamp: $(PARTITION)/floorplan.odb
 $(PARTITION)/place.odb: $(PARTITION)/place.stamp
 	$(call layout_stage,partition_place,$(PARTITION_ENV))
@@ -91,7 +93,7 @@ $(PARTITION)/cts.odb: $(PARTITION)/cts.stamp
 
 $(PARTITION)/route.stamp: $(PARTITION)/cts.odb
 $(PARTITION)/route.stamp: private STAGE_INPUTS = $(PARTITION)/cts.odb constraints/prc_partition.sdc $(KIT_VIEWS) \
-	flow/platform.tcl flow/read_constraints.tcl flow/partition_route.tcl flow/route_violations.tcl
+	flow/platform.tcl flow/read_constraints.tcl flow/partition_route.tcl flow/route_violations.tcl $(LAYOUT_HOOKS)
 $(PARTITION)/route.odb: $(PARTITION)/route.stamp
 	$(call layout_stage,partition_route,$(PARTITION_ENV))
 	@grep -E "^(worst slack)|Number of violations" $(@D)/logs/partition_route.log | tail -3
@@ -136,7 +138,7 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 
 $(TOP)/place.stamp: $(TOP)/floorplan.odb
 $(TOP)/place.stamp: private STAGE_INPUTS = $(TOP)/floorplan.odb constraints/prc_top.sdc $(KIT_VIEWS) $(PARTITION_VIEWS) \
-	flow/platform.tcl flow/read_constraints.tcl flow/top_place.tcl flow/scan_stitch.tcl
+	flow/platform.tcl flow/read_constraints.tcl flow/top_place.tcl flow/scan_stitch.tcl $(LAYOUT_HOOKS)
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(call layout_stage,top_place,$(TOP_ENV))
 	@grep -E "^(worst slack|tns)" $(@D)/logs/top_place.log
@@ -154,7 +156,7 @@ $(TOP)/cts.odb: $(TOP)/cts.stamp
 
 $(TOP)/route.stamp: $(TOP)/cts.odb
 $(TOP)/route.stamp: private STAGE_INPUTS = $(TOP)/cts.odb constraints/prc_top.sdc $(KIT_VIEWS) $(PARTITION_VIEWS) \
-	flow/platform.tcl flow/read_constraints.tcl flow/top_route.tcl flow/route_violations.tcl
+	flow/platform.tcl flow/read_constraints.tcl flow/top_route.tcl flow/route_violations.tcl $(LAYOUT_HOOKS)
 $(TOP)/route.odb: $(TOP)/route.stamp
 	$(call layout_stage,top_route,$(TOP_ENV))
 	@grep -E "^(worst slack)|Number of violations" $(@D)/logs/top_route.log | tail -3
@@ -334,14 +336,37 @@ check-ir-case:
 	mkdir -p $(CHECK_PARTITION)/cases
 	$(call expect_fault,python3 flow/ir_budget.py $(IR_CASES) 3,ir_over_budget,IR BUDGET FAIL)
 
-# Sign-off from a clean checkout: both levels to GDS, then the ECO of both at the updated kit, sign-off's
-# whole run on each of the four (the partition before its top, since the top's levels check reads its
-# verdict), the project's own checks on the frozen build and on the ECO build, the mutant proofs, and the
-# hand-off views with their comparison against flat timing. Every part runs; any failure fails the target.
-# SIGNOFF_FLAGS=--release applies the release bars to all four runs.
+# Sign-off of the current release, 1.1, from a clean checkout: both levels laid out again on the updated kit
+# from the frozen netlists, sign-off's whole run on each (the partition before its top, since the top's
+# levels check reads its verdict), the project's own checks on that build with their bad inputs, both
+# abstracts against 1.0's, the power of each level by class against the 1.0 ECO build's, the mutant proofs,
+# the hand-off views with their comparison against flat timing, and the unit benches. Every part runs; any
+# failure fails the target. SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
-signoff: $(PARTITION)/final.odb $(PARTITION_VIEWS) $(TOP)/final.odb signoff/prc_top.bumps.toml $(ECO_TOP)/final.odb
+R11_CHECKS = CHECK_PARTITION=$(R11_PARTITION) CHECK_TOP=$(R11_TOP) IR_PARTITION_REPORT=$(SIGNOFF_OUT)/prc_partition_r11/report.json \
+	IR_TOP_REPORT=$(SIGNOFF_OUT)/prc_top_r11/report.json
+signoff: $(R11_PARTITION)/final.odb $(R11_PARTITION_VIEWS) $(R11_TOP)/final.odb signoff/prc_top.bumps.toml $(KIT_BANNED)
+	@status=0; \
+	for config in prc_partition_r11 prc_top_r11; do \
+		signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
+	for check in scan-shift check-scan-case reset-state check-reset-case check-targets check-target-cases hierarchy-clocks \
+		check-clock-case flat-timing check-flat-case boundary-timing boundary-compare check-boundary-case ir-budget check-ir-case; do \
+		$(MAKE) --no-print-directory $$check $(R11_CHECKS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-banned ECO_NETLISTS="$(R11_PARTITION)/final.v $(R11_TOP)/final.v" || status=1; \
+	for check in release-1.0-layouts check-eco-cases baseline-power power-classes check-power-case handoff handoff-compare check-handoff-case \
+		handoff-compare-1.0 check-abstracts check-abstract-case mutant-proofs check-proof-cases unit-benches check-unit-mutants partition-checks \
+		check-partition-mutants; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# Sign-off of release 1.0 as it was released: both levels to GDS, then the ECO of both at the updated kit,
+# sign-off's whole run on each of the four, the project's own checks on the frozen build and on the ECO
+# build, the mutant proofs, and the hand-off views with their comparison against flat timing
+signoff-1.0: $(PARTITION)/final.odb $(PARTITION_VIEWS) $(TOP)/final.odb signoff/prc_top.bumps.toml $(ECO_TOP)/final.odb
 	@status=0; \
 	for config in prc_partition prc_top prc_partition_eco prc_top_eco; do \
 		signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
@@ -349,10 +374,15 @@ signoff: $(PARTITION)/final.odb $(PARTITION_VIEWS) $(TOP)/final.odb signoff/prc_
 	for check in scan-shift check-scan-case reset-state check-reset-case check-targets check-target-cases hierarchy-clocks check-clock-case \
 		flat-timing check-flat-case boundary-timing boundary-compare check-boundary-case ir-budget check-ir-case \
 		check-kit-case check-eco-cases check-kept-case eco-checks mutant-proofs check-proof-cases \
-		handoff handoff-compare check-handoff-case unit-benches check-unit-mutants partition-checks check-partition-mutants; do \
+		handoff-1.0 handoff-compare-1.0 check-handoff-case-1.0 unit-benches check-unit-mutants partition-checks \
+		check-partition-mutants; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# Final layouts of 1.0 rebuilt from this commit against those of its release run, byte for byte
+release-1.0-layouts: $(PARTITION)/final.def $(TOP)/final.def $(ECO_PARTITION)/final.def $(ECO_TOP)/final.def
+	md5sum -c runs/release-1.0.md5
 
 # Checks on the placed partition: constraints, macros and supplies; floorplan and scan targets
 check-place check-floorplan: $(PARTITION)/place.odb

@@ -28,10 +28,14 @@ source flow/read_constraints.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 
-# Setup keeps 30 ps for the later RC update, hold 6 ps for flat timing across the levels
+# Setup keeps 30 ps for the later RC update, hold 6 ps for flat timing across the levels. A build on the
+# updated kit keeps only SETUP_MARGIN, and with HOLD_AT_CTS=0 leaves hold to the repair on global routes.
+set setup_margin [expr {[info exists env(SETUP_MARGIN)] ? $env(SETUP_MARGIN) : 30}]
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 30
-repair_timing -hold -hold_margin 6
+repair_timing -setup -setup_margin $setup_margin
+if {![info exists env(HOLD_AT_CTS)] || $env(HOLD_AT_CTS)} {
+  repair_timing -hold -hold_margin 6
+}
 detailed_placement
 check_placement
 

@@ -5,6 +5,7 @@ read_db $env(RESULTS)/cts.odb
 set ::clock_tree_built 1
 source flow/read_constraints.tcl
 set_propagated_clock [all_clocks]
+source $env(LAYOUT_HOOKS)
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
@@ -13,7 +14,8 @@ global_route -congestion_report_file $env(RESULTS)/congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 30
+set setup_margin [expr {[info exists env(SETUP_MARGIN)] ? $env(SETUP_MARGIN) : 30}]
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin 6
 detailed_placement
 global_route -end_incremental

@@ -1,0 +1,136 @@
+# Release 1.1: both levels laid out again from the frozen netlists on the updated kit, from the floorplan
+# on, with the same outlines, pins, macros and supply layers as release 1.0. The stage scripts are those
+# of the frozen build; the settings below are where the two builds differ.
+
+R11 = build/r11
+R11_PARTITION = $(R11)/prc_partition
+R11_TOP = $(R11)/prc_top
+R11_PARTITION_VIEWS = $(R11_PARTITION)/prc_partition.lef $(R11_PARTITION)/prc_partition_ss.lib \
+	$(R11_PARTITION)/prc_partition_tt.lib $(R11_PARTITION)/prc_partition_ff.lib $(R11_PARTITION)/prc_partition_ss.latency
+R11_HOOKS = tools/layout_hooks_r11.tcl
+
+# Updated kit, the 1.1 hooks, and the setup margin that no later RC update needs any more
+R11_SETUP_MARGIN = 10
+R11_HOLD_AT_CTS = 0
+R11_PLACER_REPAIR = 0
+R11_PLACE_SETUP_REPAIR =
+R11_SETTINGS = WIRE_RC=$(KIT_WIRE_RC) RCX_RULES=$(KIT_RCX_RULES) LAYOUT_HOOKS=$(R11_HOOKS) \
+	SETUP_MARGIN=$(R11_SETUP_MARGIN) HOLD_AT_CTS=$(R11_HOLD_AT_CTS) PLACER_REPAIR=$(R11_PLACER_REPAIR) \
+	PLACE_SETUP_REPAIR="$(R11_PLACE_SETUP_REPAIR)"
+R11_INPUTS = $(KIT_VIEWS) $(ECO_KIT_VIEWS) $(R11_HOOKS) $(LAYOUT_HOOKS) flow/platform.tcl flow/read_constraints.tcl
+
+R11_PARTITION_ENV = RESULTS=$(R11_PARTITION) SDC=constraints/prc_partition.sdc $(R11_SETTINGS)
+# The top's hold repair takes delay cells of one stage or more: with the two smallest, most of its paths
+# took two or three cells in a row (runs/recovery-1)
+R11_TOP_DONT_USE = $(DONT_USE) HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
+R11_TOP_ENV = RESULTS=$(R11_TOP) SDC=constraints/prc_top.sdc $(R11_SETTINGS) DONT_USE="$(R11_TOP_DONT_USE)" BLOCK_LEFS=$(R11_PARTITION)/prc_partition.lef \
+	BLOCK_LATENCY=$(R11_PARTITION)/prc_partition_ss.latency \
+	BLOCK_LIBS_SS=$(R11_PARTITION)/prc_partition_ss.lib BLOCK_LIBS_TT=$(R11_PARTITION)/prc_partition_tt.lib \
+	BLOCK_LIBS_FF=$(R11_PARTITION)/prc_partition_ff.lib
+
+.PHONY: r11 r11-partition r11-place r11-top-place
+r11: $(R11_TOP)/final.odb
+r11-partition: $(R11_PARTITION)/final.odb $(R11_PARTITION_VIEWS)
+r11-place: $(R11_PARTITION)/place.odb
+r11-top-place: $(R11_TOP)/place.odb
+
+# The frozen netlists: synthesis is not run again
+$(R11_PARTITION)/synth.v: $(PARTITION)/synth.v
+	mkdir -p $(@D)/logs
+	cp $< $@
+$(R11_TOP)/synth.v: $(TOP)/synth.v
+	mkdir -p $(@D)/logs
+	cp $< $@
+
+# Partition
+$(R11_PARTITION)/floorplan.stamp: private STAGE_INPUTS = $(R11_PARTITION)/synth.v constraints/prc_partition.sdc $(R11_INPUTS) \
+	flow/partition_floorplan.tcl flow/scan_swap.tcl
+$(R11_PARTITION)/floorplan.stamp: $(R11_PARTITION)/synth.v
+$(R11_PARTITION)/floorplan.odb: $(R11_PARTITION)/floorplan.stamp
+	$(call layout_stage,partition_floorplan,$(R11_PARTITION_ENV))
+
+$(R11_PARTITION)/place.stamp: private STAGE_INPUTS = $(R11_PARTITION)/floorplan.odb constraints/prc_partition.sdc $(R11_INPUTS) \
+	flow/partition_place.tcl flow/scan_stitch.tcl
+$(R11_PARTITION)/place.stamp: private STAGE_SETTINGS = "$(R11_SETTINGS)"
+$(R11_PARTITION)/place.stamp: $(R11_PARTITION)/floorplan.odb
+$(R11_PARTITION)/place.odb: $(R11_PARTITION)/place.stamp
+	$(call layout_stage,partition_place,$(R11_PARTITION_ENV))
+	@grep -E "^(worst slack|tns)" $(@D)/logs/partition_place.log
+
+$(R11_PARTITION)/cts.stamp: private STAGE_INPUTS = $(R11_PARTITION)/place.odb constraints/prc_partition.sdc $(R11_INPUTS) \
+	flow/partition_cts.tcl flow/macro_clocks.tcl flow/scan_stitch.tcl
+$(R11_PARTITION)/cts.stamp: private STAGE_SETTINGS = "$(R11_SETTINGS)"
+$(R11_PARTITION)/cts.stamp: $(R11_PARTITION)/place.odb
+$(R11_PARTITION)/cts.odb: $(R11_PARTITION)/cts.stamp
+	$(call layout_stage,partition_cts,$(R11_PARTITION_ENV))
+	@grep -E "^(worst slack|tns)" $(@D)/logs/partition_cts.log
+
+$(R11_PARTITION)/route.stamp: private STAGE_INPUTS = $(R11_PARTITION)/cts.odb constraints/prc_partition.sdc $(R11_INPUTS) \
+	flow/partition_route.tcl flow/route_violations.tcl
+$(R11_PARTITION)/route.stamp: private STAGE_SETTINGS = "$(R11_SETTINGS)"
+$(R11_PARTITION)/route.stamp: $(R11_PARTITION)/cts.odb
+$(R11_PARTITION)/route.odb: $(R11_PARTITION)/route.stamp
+	$(call layout_stage,partition_route,$(R11_PARTITION_ENV))
+	@grep -E "^(worst slack)|Number of violations" $(@D)/logs/partition_route.log | tail -3
+
+$(R11_PARTITION)/final.stamp: private STAGE_INPUTS = $(R11_PARTITION)/route.odb constraints/prc_partition.sdc $(R11_INPUTS) \
+	$(CELL_GDS) flow/final.tcl
+$(R11_PARTITION)/final.stamp: $(R11_PARTITION)/route.odb
+$(R11_PARTITION)/final.odb $(R11_PARTITION)/final.def $(R11_PARTITION)/final.gds $(R11_PARTITION)/final.spef &: \
+		$(R11_PARTITION)/final.stamp
+	$(call layout_stage,final,$(R11_PARTITION_ENV))
+	@grep -E "^(worst slack|tns)" $(@D)/logs/final.log
+
+$(R11_PARTITION)/abstract.stamp: private STAGE_INPUTS = $(R11_PARTITION)/final.odb $(R11_PARTITION)/final.spef \
+	constraints/prc_partition.sdc $(R11_INPUTS) flow/partition_abstract.tcl
+$(R11_PARTITION)/abstract.stamp: $(R11_PARTITION)/final.odb
+$(R11_PARTITION_VIEWS) &: $(R11_PARTITION)/abstract.stamp
+	$(foreach corner,ss tt ff,$(R11_PARTITION_ENV) TIMING_VIEW=1 CORNERS=$(corner) $(LAYOUT) \
+		-log $(R11_PARTITION)/logs/abstract_$(corner).log flow/partition_abstract.tcl > /dev/null &&) true
+
+# Top, on the partition's 1.1 views
+$(R11_TOP)/floorplan.stamp: private STAGE_INPUTS = $(R11_TOP)/synth.v constraints/prc_top.sdc $(R11_INPUTS) \
+	$(R11_PARTITION)/prc_partition.lef flow/top_floorplan.tcl flow/scan_swap.tcl
+$(R11_TOP)/floorplan.stamp: $(R11_TOP)/synth.v $(R11_PARTITION_VIEWS)
+$(R11_TOP)/floorplan.odb: $(R11_TOP)/floorplan.stamp
+	$(call layout_stage,top_floorplan,$(R11_TOP_ENV))
+
+$(R11_TOP)/place.stamp: private STAGE_INPUTS = $(R11_TOP)/floorplan.odb constraints/prc_top.sdc $(R11_INPUTS) \
+	$(R11_PARTITION_VIEWS) flow/top_place.tcl flow/scan_stitch.tcl
+$(R11_TOP)/place.stamp: private STAGE_SETTINGS = "$(R11_SETTINGS) $(R11_TOP_DONT_USE)"
+$(R11_TOP)/place.stamp: $(R11_TOP)/floorplan.odb
+$(R11_TOP)/place.odb: $(R11_TOP)/place.stamp
+	$(call layout_stage,top_place,$(R11_TOP_ENV))
+	@grep -E "^(worst slack|tns)" $(@D)/logs/top_place.log
+
+$(R11_TOP)/cts.stamp: private STAGE_INPUTS = $(R11_TOP)/place.odb constraints/prc_top.sdc $(R11_INPUTS) \
+	$(R11_PARTITION_VIEWS) flow/top_cts.tcl flow/macro_clocks.tcl flow/scan_stitch.tcl
+$(R11_TOP)/cts.stamp: private STAGE_SETTINGS = "$(R11_SETTINGS) $(R11_TOP_DONT_USE)"
+$(R11_TOP)/cts.stamp: $(R11_TOP)/place.odb
+$(R11_TOP)/cts.odb: $(R11_TOP)/cts.stamp
+	$(call layout_stage,top_cts,$(R11_TOP_ENV))
+	@grep -E "^(worst slack|tns)" $(@D)/logs/top_cts.log
+
+$(R11_TOP)/route.stamp: private STAGE_INPUTS = $(R11_TOP)/cts.odb constraints/prc_top.sdc $(R11_INPUTS) \
+	$(R11_PARTITION_VIEWS) flow/top_route.tcl flow/route_violations.tcl
+$(R11_TOP)/route.stamp: private STAGE_SETTINGS = "$(R11_SETTINGS) $(R11_TOP_DONT_USE)"
+$(R11_TOP)/route.stamp: $(R11_TOP)/cts.odb
+$(R11_TOP)/route.odb: $(R11_TOP)/route.stamp
+	$(call layout_stage,top_route,$(R11_TOP_ENV))
+	@grep -E "^(worst slack)|Number of violations" $(@D)/logs/top_route.log | tail -3
+
+$(R11_TOP)/final.stamp: private STAGE_INPUTS = $(R11_TOP)/route.odb $(R11_PARTITION)/final.gds constraints/prc_top.sdc \
+	$(R11_INPUTS) $(R11_PARTITION_VIEWS) $(CELL_GDS) flow/final.tcl
+$(R11_TOP)/final.stamp: $(R11_TOP)/route.odb
+$(R11_TOP)/final.odb $(R11_TOP)/final.def $(R11_TOP)/final.gds $(R11_TOP)/final.spef &: $(R11_TOP)/final.stamp
+	$(call layout_stage,final,$(R11_TOP_ENV) BLOCK_GDS=$(R11_PARTITION)/final.gds)
+	@grep -E "^(worst slack|tns)" $(@D)/logs/final.log
+
+# Power of the 1.0 ECO build at the updated kit on sign-off's workload, the base of the 1.1 power targets
+.PHONY: baseline-power
+baseline-power: $(ECO_TOP)/final.odb $(ECO_PARTITION_VIEWS)
+	@status=0; \
+	for config in prc_partition_eco prc_top_eco; do \
+		signoff run signoff/$$config.toml --only power -j $(SIGNOFF_JOBS) --out build/baseline/$$config || status=1; \
+	done; \
+	exit $$status
