@@ -178,10 +178,55 @@ timing. The top reads each partition pin from them within 0.2 ps of flat timing 
 (runs/views-1). When the SoC applies its own derates to the models, the block's share counts twice, which
 only adds margin. The partition models carry the latency of its clock tree in their arcs.
 
-The top's models are compared port by port with flat timing of the ECO build across both levels, setup
-and hold at each of the three corners in func (``make handoff-compare``). No port reads better from a
-model by more than 0.5 ps. Inputs agree to 0.1 ps, and outputs read up to 53 ps worse from the models,
-which is the clock reconvergence credit that flat timing gives and a model can't carry.
+The top has a model for each mode at each corner, each written in a session of its own. The func models
+keep their release 1.0 names (``prc_top_ss.lib``, ``_tt.lib``, ``_ff.lib``), and the shift models are
+``prc_top_shift_ss.lib``, ``_tt.lib`` and ``_ff.lib``, with library names to match. A shift model is
+written with ``scan_en`` and ``test_mode`` held high and both clocks at 100 MHz, so chip integration can
+time scan shift through the block from it against the 3 ns budgets above. Every port that flat timing
+times in shift has its arcs in the shift model, the functional ports included.
+
+Each model is compared port by port with flat timing of the same build across both levels, in its own
+mode, setup and hold at each of the three corners (``make handoff-compare``). No port reads better from a
+model by more than 0.5 ps. In both modes inputs agree to 0.1 ps, and outputs read up to 53 ps worse from
+the models, which is the clock reconvergence credit that flat timing gives and a model can't carry. The
+comparison is seen to fail on models that are 1 ps faster at one input, ``snd_valid`` in func and
+``scan_in[5]`` in shift (``make check-handoff-case``).
+
+The shift figures below come from a development run on the 1.0 ECO build, in which the func comparison
+gave the same figures as the release run. Those of release 1.1 will be entered from its own build. The
+columns give the model's slack less flat slack, largest and smallest, with the port where each occurs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - shift, corner and check
+     - ports compared
+     - largest
+     - smallest
+   * - SS setup
+     - 514
+     - +0.09 ps (``scan_in[9]``)
+     - -79.28 ps (``ahb_hresetn``)
+   * - SS hold
+     - 514
+     - +0.00 ps (``wt_ready``)
+     - -52.99 ps (``scan_out[17]``)
+   * - TT setup
+     - 514
+     - +0.08 ps (``scan_in[9]``)
+     - -59.90 ps (``ahb_hresetn``)
+   * - TT hold
+     - 514
+     - +0.01 ps (``ahb_hsize[0]``)
+     - -19.93 ps (``scan_out[8]``)
+   * - FF setup
+     - 514
+     - +0.06 ps (``scan_in[8]``)
+     - -50.17 ps (``ahb_hresetn``)
+   * - FF hold
+     - 514
+     - +0.01 ps (``snd_data[9]``)
+     - -28.95 ps (``scan_out[6]``)
 
 Two inputs need a correction. ``rst_n`` and the crossing of ``ahb_hresetn`` into the ``clk`` domain are
 bounded by a maximum delay that ignores clock latency, while a model writes its checks against its clock
@@ -192,10 +237,16 @@ the port's worst path under the bound. The log of each model lists the values. T
 pin in the usual way, these two arcs are then pessimistic by up to the latency spread, which costs
 nothing on an asynchronous reset and a reset crossing. Their hold and removal arcs are unchanged.
 
+In shift the same correction applies to other bounds. ``ahb_hresetn`` keeps its bound into the ``clk``
+domain, there 3 ns plus one core period. ``rst_n`` is a tester input timed on ``clk``, and only its path
+into the AHB side's core-state synchronizer keeps a latency-free bound, so its arc on ``hclk`` is raised
+to the worst path under that bound (by 112 ps at SS, where ``hclk``'s largest latency is 72 ps). Without
+the correction the shift models read ``ahb_hresetn`` 381 ps and ``rst_n`` 60 ps better than flat timing
+at SS. With it, ``rst_n``'s setup reads up to 52 ps worse, because the arc's falling table is raised as
+far as its rising one, which the raise sets to the worst path.
+
 Not compared: the clock pins' own entries (latency, minimum period and pulse width), and the three
-unread AHB inputs and the two test inputs, which have no path in func. The models are written for func
-only. Shift timing at the top is signed off on the layout, and chip integration gets it from the shift
-SDC with the netlists and parasitics, not from a model.
+unread AHB inputs and the two test inputs, which have no path in either mode.
 
 The memories have a typical Liberty view only and are derated by 10% in every timing run. The timing of
 paths through them, the block's power and its IR drop are therefore estimates.

@@ -1,5 +1,11 @@
-# prc_top views for chip integration from a final database: the timing model of the one corner in CORNERS,
-# in a session of its own and without the port drivers, and at SS the abstract
+# prc_top views for chip integration from a final database: the timing model of the one corner in CORNERS
+# and the mode in SIGNOFF_MODE, in a session of its own and without the port drivers, and with func at SS
+# the abstract
+
+set mode [expr {[info exists env(SIGNOFF_MODE)] ? $env(SIGNOFF_MODE) : ""}]
+if {$mode ni {func shift}} {
+  error "SIGNOFF_MODE must be func or shift"
+}
 
 source flow/platform.tcl
 read_db $env(RESULTS)/final.odb
@@ -7,19 +13,26 @@ set ::clock_tree_built 1
 source flow/read_constraints.tcl
 set_propagated_clock [all_clocks]
 
+if {[llength $corners] != 1} {
+  error "CORNERS must name one corner"
+}
 set corner [lindex $corners 0]
 read_spef -corner $corner $env(RESULTS)/final.spef
-set model $env(VIEWS_OUT)/prc_top_$corner.lib
+# Func keeps the names of release 1.0
+set library [expr {$mode eq "func" ? "prc_top_$corner" : "prc_top_${mode}_$corner"}]
+set model $env(VIEWS_OUT)/$library.lib
 file delete -force $model
-write_timing_model -corner $corner -library_name prc_top_$corner $model.written
+write_timing_model -corner $corner -library_name $library $model.written
 
 # The model writes an input's checks against its clock pin less the tree's latency, which a bound that
 # ignores clock latency never adds back, so such inputs read optimistic by that latency. Their setup and
 # recovery arcs on the bounded clocks are raised by the clock's largest insertion delay, and at least to
-# the port's worst path under the bound, because the bound also ends at pins without a check (rst_n at
-# the test gate that test_mode holds), which the model has no arc for. Timed against the clock instead,
-# these arcs read pessimistic by up to the latency spread, which is harmless on these asynchronous resets
-# and crossings. Hold and removal arcs carry the latency with the other sign and stay as written.
+# the port's worst path under the bound, because the bound also ends at pins without a check (in func,
+# rst_n at the test gate that test_mode holds), which the model has no arc for. Timed against the clock
+# instead, these arcs read pessimistic by up to the latency spread, which is harmless on these asynchronous
+# resets and crossings. The rise and fall tables of an arc are raised alike, so the transition that is not
+# the worst reads pessimistic by the difference. Hold and removal arcs carry the latency with the other sign
+# and stay as written.
 
 # Latency-free bounds as read in this mode
 set handle [file tempfile sdc_file]
@@ -131,6 +144,6 @@ foreach clock [lsort -unique [lmap argument $arguments {lindex [split $argument 
 puts [exec python3 flow/top_model_bounds.py $model.written $model {*}$arguments 2>@1]
 file delete $model.written
 
-if {$corner eq "ss"} {
+if {$mode eq "func" && $corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $env(VIEWS_OUT)/prc_top.lef
 }
