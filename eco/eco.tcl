@@ -83,8 +83,10 @@ if {[dict get $before electrical]} {
 if {[dict get $before setup] < 0} {
   repair_timing -setup
 }
-if {[dict get $before hold] < 0} {
-  repair_timing -hold
+# HOLD_MARGIN, default 0, has the repair keep that much hold slack
+set hold_margin [expr {[info exists env(HOLD_MARGIN)] ? $env(HOLD_MARGIN) : 0}]
+if {[dict get $before hold] < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin
 }
 report_state "repaired, on estimated wires for the changed nets"
 

@@ -1,7 +1,7 @@
 # Final database, netlist, parasitics and GDS of a level, and its timing on extracted wires
 
 source flow/platform.tcl
-read_db $env(RESULTS)/route.odb
+read_db [expr {[info exists env(ROUTED_DB)] ? $env(ROUTED_DB) : "$env(RESULTS)/route.odb"}]
 set ::clock_tree_built 1
 source flow/read_constraints.tcl
 set_propagated_clock [all_clocks]

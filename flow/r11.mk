@@ -73,12 +73,21 @@ $(R11_PARTITION)/route.odb: $(R11_PARTITION)/route.stamp
 	$(call layout_stage,partition_route,$(R11_PARTITION_ENV))
 	@grep -E "^(worst slack)|Number of violations" $(@D)/logs/partition_route.log | tail -3
 
-$(R11_PARTITION)/final.stamp: private STAGE_INPUTS = $(R11_PARTITION)/route.odb constraints/prc_partition.sdc $(R11_INPUTS) \
-	$(CELL_GDS) flow/final.tcl
-$(R11_PARTITION)/final.stamp: $(R11_PARTITION)/route.odb
+# The last limit violations that the extracted wires show are repaired by the ECO stage on the routed
+# database, which changes nothing where there are none
+$(R11_PARTITION)/repair.stamp: private STAGE_INPUTS = $(R11_PARTITION)/route.odb constraints/prc_partition.sdc $(R11_INPUTS) \
+	flow/route_violations.tcl eco/eco.tcl
+$(R11_PARTITION)/repair.stamp: $(R11_PARTITION)/route.odb
+$(R11_PARTITION)/repair/route.odb: $(R11_PARTITION)/repair.stamp
+	$(call eco_stage,$(R11_PARTITION_ENV) RESULTS=$(R11_PARTITION)/repair KIT_BANNED=$(KIT_BANNED) \
+		FROZEN_DB=$(R11_PARTITION)/route.odb ECO_TOP_LAYER=M5)
+
+$(R11_PARTITION)/final.stamp: private STAGE_INPUTS = $(R11_PARTITION)/repair/route.odb constraints/prc_partition.sdc \
+	$(R11_INPUTS) $(CELL_GDS) flow/final.tcl
+$(R11_PARTITION)/final.stamp: $(R11_PARTITION)/repair/route.odb
 $(R11_PARTITION)/final.odb $(R11_PARTITION)/final.def $(R11_PARTITION)/final.gds $(R11_PARTITION)/final.spef &: \
 		$(R11_PARTITION)/final.stamp
-	$(call layout_stage,final,$(R11_PARTITION_ENV))
+	$(call layout_stage,final,$(R11_PARTITION_ENV) ROUTED_DB=$(R11_PARTITION)/repair/route.odb)
 	@grep -E "^(worst slack|tns)" $(@D)/logs/final.log
 
 $(R11_PARTITION)/abstract.stamp: private STAGE_INPUTS = $(R11_PARTITION)/final.odb $(R11_PARTITION)/final.spef \
@@ -119,11 +128,22 @@ $(R11_TOP)/route.odb: $(R11_TOP)/route.stamp
 	$(call layout_stage,top_route,$(R11_TOP_ENV))
 	@grep -E "^(worst slack)|Number of violations" $(@D)/logs/top_route.log | tail -3
 
-$(R11_TOP)/final.stamp: private STAGE_INPUTS = $(R11_TOP)/route.odb $(R11_PARTITION)/final.gds constraints/prc_top.sdc \
+# Hold at FF on the extracted wires is kept at 8 ps, as flat timing across the levels reads the top's
+# registers some ps worse than the top alone
+R11_TOP_HOLD_MARGIN = 8
+$(R11_TOP)/repair.stamp: private STAGE_SETTINGS = $(R11_TOP_HOLD_MARGIN)
+$(R11_TOP)/repair.stamp: private STAGE_INPUTS = $(R11_TOP)/route.odb constraints/prc_top.sdc $(R11_INPUTS) \
+	$(R11_PARTITION_VIEWS) flow/route_violations.tcl eco/eco.tcl
+$(R11_TOP)/repair.stamp: $(R11_TOP)/route.odb
+$(R11_TOP)/repair/route.odb: $(R11_TOP)/repair.stamp
+	$(call eco_stage,$(R11_TOP_ENV) RESULTS=$(R11_TOP)/repair KIT_BANNED=$(KIT_BANNED) \
+		FROZEN_DB=$(R11_TOP)/route.odb ECO_TOP_LAYER=M7 HOLD_MARGIN=$(R11_TOP_HOLD_MARGIN))
+
+$(R11_TOP)/final.stamp: private STAGE_INPUTS = $(R11_TOP)/repair/route.odb $(R11_PARTITION)/final.gds constraints/prc_top.sdc \
 	$(R11_INPUTS) $(R11_PARTITION_VIEWS) $(CELL_GDS) flow/final.tcl
-$(R11_TOP)/final.stamp: $(R11_TOP)/route.odb
+$(R11_TOP)/final.stamp: $(R11_TOP)/repair/route.odb
 $(R11_TOP)/final.odb $(R11_TOP)/final.def $(R11_TOP)/final.gds $(R11_TOP)/final.spef &: $(R11_TOP)/final.stamp
-	$(call layout_stage,final,$(R11_TOP_ENV) BLOCK_GDS=$(R11_PARTITION)/final.gds)
+	$(call layout_stage,final,$(R11_TOP_ENV) ROUTED_DB=$(R11_TOP)/repair/route.odb BLOCK_GDS=$(R11_PARTITION)/final.gds)
 	@grep -E "^(worst slack|tns)" $(@D)/logs/final.log
 
 # Power of the 1.0 ECO build at the updated kit on sign-off's workload, the base of the 1.1 power targets
