@@ -509,6 +509,46 @@ leaves at least 2% for the repair at the updated RC. The count is taken from the
 each level and recorded in the run table. Flops are LVT by design, and in practice the count is of the
 logic cells.
 
+Release 1.1 flow
+----------------
+
+Release 1.1 is the block's next tape-out database. It lays both levels out again on the updated kit from
+the frozen netlists, from the floorplan on, with the 1.0 floorplan scripts, so that outlines, pin shapes
+and their order, macro placement and supply layers, and with them both LEF abstracts, stay those of 1.0.
+Each change of the flow acts at a cause that the 1.0 layouts show.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 1.0 cells
+     - cause
+     - 1.1 flow
+   * - 6,332 slew buffers at the top after global routing
+     - the router's cures against switching neighbours on nets into or over the partitions, which no
+       limit asks for
+     - cures off, so that repairs keep to the Liberty and constraint limits
+   * - about 2,700 setup buffers in the partition and 3,600 at the top, placed before any setup repair
+     - the placer's timing-driven mode buffers and sizes twice while it spreads cells, and keeps them
+     - the placer's repair passes off; the repair after placement buffers the nets that break a limit
+   * - setup repair behind the tree and on global routes
+     - 30 ps kept for the later RC update (Setup margin for the ECO)
+     - 10 ps, since 1.1 is built on the updated RC
+   * - 3,358 hold buffers at the top after global routing
+     - the slew repair of the same stage sharpened edges and shortened early paths
+     - gone with the cures; hold is repaired once, on global routes, with 6 ps for flat timing
+   * - top hold chains of two or three delay cells
+     - the repair chooses the two smallest delay cells
+     - the top's repair takes one larger delay cell instead
+   * - decap in every free site
+     - the fill list names decap first
+     - unchanged, since decap has no view that any check reads and is the layout's only decoupling
+   * - last slew violations on the extracted wires
+     - global-route estimates
+     - the ECO stage on each routed level repairs what extraction shows
+
+1.1 stays LVT throughout. Standard-cell leakage at TT is under 1% of the standard-cell power, so a higher
+threshold voltage would cost delay for no gain at the corner where power is judged.
+
 Accuracy
 --------
 
