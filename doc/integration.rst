@@ -10,7 +10,10 @@ neighbours.
 Placement and pins
 ------------------
 
-The block is a hard macro of about 300 x 316 um. The sounding pins are on the west edge and the weight
+The block is a hard macro of 312.552 x 332.100 um (SIZE of the top's abstract that the 1.0 hand-off wrote from the
+ECO build, runs/release-4). Release 1.1 keeps the outline, pins and
+macros of 1.0, so its abstract is meant to be the same; ``make check-abstracts`` compares them, and has
+compared the partition's so far (runs/r11-1). The sounding pins are on the west edge and the weight
 pins on the east edge, each group spread over about 60 um around the middle of its edge on M4 and M6. The
 AHB, test, clock and reset pins are on the north edge. Signals use M1 to M7 inside the block, and M8 and
 M9 carry its power mesh. The block's IR budget of 3% per rail assumes that the mesh is fed at the bump

@@ -223,3 +223,21 @@ says otherwise. Hold is not timed before the clock tree.
      - 0
      - 0
      - as eco-1
+   * - `recovery-1 <recovery-1.rst>`_
+     - ``9db9155`` (1.0 layouts), ``9f28641`` (trials)
+     - causes of the 1.0 repair cells; seven partition trials on the updated kit, to the final extraction
+     - +33.4 to +71.3 (trials)
+     - 0
+     - +5.8 to +9.9 (trials)
+     - 0
+     - 0
+     - 31,150 to 32,411 partition cells (1.0: 32,157)
+   * - `r11-1 <r11-1.rst>`_
+     - this record's commit
+     - 1.1 build of both levels to GDS on the updated kit; partition sign-off
+     - +48.2 / +145.2 (flow)
+     - 0
+     - +9.6 / +12.9 (flow, FF)
+     - 0
+     - 0 router violations
+     - 31,151 partition and 22,368 top cells
