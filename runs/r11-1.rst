@@ -52,15 +52,68 @@ top on the partition's views before its repair (``build/r11k``, the same setting
 +10.8 ps of hold, so the top's hold count moves by about 1,000 cells with small changes of the partition's
 views. That spread was not traced further.
 
+Partition sign-off
+------------------
+
+``signoff run signoff/prc_partition_r11.toml -j 8`` on the repaired partition (15:31 to 16:03)::
+
+   SIGNOFF FAIL prc_partition_r11 (not signed off): 28 passed; failed: record; not applicable: frozen,
+   antenna, rebuilt, levels, faults
+
+Every check of the design passed: setup +64.7 ps at SS in func and +4,585.7 ps in shift, hold +7.35 ps at
+FF, electrical clean, IR drop 0.304% (limit 0.5%), 31,151 placed cells, DRC, LVS and equivalence. Only
+``record`` failed, because runs/signoff.csv holds no 1.1 figures yet; a run with ``--record`` writes
+them. A first run before the repair stage had failed ``electrical`` on 8 pins (above).
+
 Power
 -----
 
-The first partition sign-off run (before the repair of the 8 pins) gave 35.386 mW, of which 28.667 mW is
-the memories' share, so 6.719 mW of standard-cell power at TT on sign-off's workload. The 1.0 ECO build's
+The partition's sign-off run gave 35.386 mW, of which 28.667 mW is the memories' share, so 6.719 mW of
+standard-cell power at TT on sign-off's workload (the run before the repair gave the same). The 1.0 ECO build's
 partition gives 6.977 mW in the run of ``make baseline-power`` (``build/baseline``), so 1.1 is 3.7% below,
-against the target of 5%. By class (``make power-classes``) the registers take 43% and the clock tree 27%
-of the 1.0 partition's standard-cell power, neither of which the repair classes change. The top's power
-was not run.
+against the target of 5%. By class (``flow/power_classes.py`` on both runs' instance tables, mW at TT; decap
+has no Liberty view and counts zero):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - 1.0 ECO build
+     - 1.1
+   * - registers (flops and clock gates)
+     - 3.042
+     - 3.062
+   * - clock tree (with memory clock buffers)
+     - 1.921
+     - 1.649
+   * - logic
+     - 1.324
+     - 1.372
+   * - slew and capacitance repair
+     - 0.018
+     - 0.466
+   * - setup buffering and rebuilt logic
+     - 0.644
+     - 0.150
+   * - hold buffers
+     - 0.013
+     - 0.008
+   * - port and scan output buffers
+     - 0.015
+     - 0.014
+   * - decap (23,903 and 23,793 cells)
+     - 0
+     - 0
+   * - standard cells
+     - 6.977
+     - 6.719
+   * - memories
+     - 9.667
+     - 9.667
+
+Registers are 45% of the 1.1 partition's standard-cell power and the clock tree 25%. The repair classes
+together fell from 0.675 to 0.624 mW, since the buffers moved from the setup class to the slew class. The
+top's power was not run.
 
 Checks across the levels
 ------------------------
