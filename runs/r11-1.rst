@@ -112,7 +112,7 @@ has no Liberty view and counts zero):
      - 9.667
 
 Registers are 45% of the 1.1 partition's standard-cell power and the clock tree 25%. The repair classes
-together fell from 0.675 to 0.624 mW, since the buffers moved from the setup class to the slew class. The
+together fell from 0.675 to 0.623 mW, since the buffers moved from the setup class to the slew class. The
 top's power was not run.
 
 Checks across the levels
