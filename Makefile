@@ -392,8 +392,9 @@ check-place check-floorplan: $(PARTITION)/place.odb
 
 # Each check is seen to fail on its bad input from tests/cases
 define expect_fault
-	@if $(1) > $(PARTITION)/cases/$(2).log 2>&1; then echo "$(2): the check passed a bad input"; exit 1; fi
-	@grep -q "$(3)" $(PARTITION)/cases/$(2).log || (tail -5 $(PARTITION)/cases/$(2).log; echo "$(2): no '$(3)'"; exit 1)
+	@mkdir -p $(CHECK_PARTITION)/cases
+	@if $(1) > $(CHECK_PARTITION)/cases/$(2).log 2>&1; then echo "$(2): the check passed a bad input"; exit 1; fi
+	@grep -q "$(3)" $(CHECK_PARTITION)/cases/$(2).log || (tail -5 $(CHECK_PARTITION)/cases/$(2).log; echo "$(2): no '$(3)'"; exit 1)
 	@echo "$(2): failed as it should, on '$(3)'"
 endef
 check-cases: $(PARTITION)/place.odb
