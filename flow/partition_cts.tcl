@@ -12,7 +12,12 @@ set_routing_layers -signal M2-M5 -clock M4-M5
 
 # Strong LVT buffers, which keep the tree shallow, and skew bounded so that the tree does not trade it for slack
 set memory_clocks [detach_memory_clocks]
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {*}$tree_skew_limit
+# CLOCK_BUFFERS, with commas between the names, replaces the list below the root
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+if {[info exists env(CLOCK_BUFFERS)] && $env(CLOCK_BUFFERS) ne ""} {
+  set clock_buffers [split $env(CLOCK_BUFFERS) ,]
+}
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers {*}$tree_skew_limit
 attach_memory_clocks $memory_clocks
 
 # Chains stitched again with each leaf's flops together

@@ -14,7 +14,12 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # The partitions' clock pins stay on the tree, which allows for the latency that their timing views give.
 # The weight banks' pins come back one stage ahead of their registers.
 set memory_clocks [detach_memory_clocks]
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {*}$tree_skew_limit
+# CLOCK_BUFFERS, with commas between the names, replaces the list below the root
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+if {[info exists env(CLOCK_BUFFERS)] && $env(CLOCK_BUFFERS) ne ""} {
+  set clock_buffers [split $env(CLOCK_BUFFERS) ,]
+}
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers {*}$tree_skew_limit
 attach_memory_clocks $memory_clocks
 
 # Chains stitched again with each leaf's flops together
