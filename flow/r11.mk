@@ -45,6 +45,9 @@ $(R11_TOP)/synth.v: $(TOP)/synth.v
 	mkdir -p $(@D)/logs
 	cp $< $@
 
+# The updated kit is derived before the first stage of either level, which reads it
+$(R11_PARTITION)/floorplan.stamp $(R11_TOP)/floorplan.stamp: $(ECO_KIT_VIEWS)
+
 # Partition
 $(R11_PARTITION)/floorplan.stamp: private STAGE_INPUTS = $(R11_PARTITION)/synth.v constraints/prc_partition.sdc $(R11_INPUTS) \
 	flow/partition_floorplan.tcl flow/scan_swap.tcl
