@@ -545,6 +545,13 @@ Each change of the flow acts at a cause that the 1.0 layouts show.
    * - last slew violations on the extracted wires
      - global-route estimates
      - the ECO stage on each routed level repairs what extraction shows
+   * - clock tree power: 1.60 mW at the top and 1.86 mW in the partition, a quarter of the standard
+       cells' power
+     - BUFx12f and BUFx8 below the root, whose internal power on every clock edge is high for the loads
+       that the leaves drive
+     - BUFx4f and BUFx6f below the root, BUFx12f at the root; at the top the tree's internal power falls
+       from 0.78 to 0.45 mW, while in the partition the tree needs 793 buffers for 462 and its power
+       does not fall (trials r11x and r11y)
 
 1.1 stays LVT throughout. Standard-cell leakage at TT is under 1% of the standard-cell power, so a higher
 threshold voltage would cost delay for no gain at the corner where power is judged.

@@ -241,3 +241,12 @@ says otherwise. Hold is not timed before the clock tree.
      - 0
      - 0 router violations
      - 31,151 partition and 22,368 top cells
+   * - `r11-2 <r11-2.rst>`_
+     - ``dfb7485`` (first 1.1 build), ``20e0925`` (trials)
+     - sign-off of the first 1.1 top; own checks on 1.1; clock tree trials r11x and r11y to GDS
+     - +185.6 (top, sign-off); +64.5 / +167.5 (r11x)
+     - 0
+     - +9.1 (top, sign-off); +8.7 / +13.2 (r11x)
+     - 0
+     - 0
+     - r11x: 31,593 partition and 21,890 top cells
