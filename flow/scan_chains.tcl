@@ -19,7 +19,8 @@ if {[info exists env(BLOCK_CHAINS)]} {
   close $handle
 }
 
-# Readers of a net, through the buffers and inverters that repair put on it
+# Readers of a net, through the buffers and inverters that repair put on it (the setup repair also takes
+# the clock inverters CKINVDC for data)
 proc readers {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -27,7 +28,7 @@ proc readers {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           lappend found {*}[readers [$out getNet]]
