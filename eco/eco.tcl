@@ -77,8 +77,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Repairs only where the extracted wires show a violation, so that the ECO changes no cell without a cause
 remove_fillers
 global_route -start_incremental
-if {[dict get $before electrical]} {
-  repair_design
+# SLEW_MARGIN, default 0, has the repair keep that share (%) below the slew limit, and run even where the
+# extracted wires show no violation
+set slew_margin [expr {[info exists env(SLEW_MARGIN)] ? $env(SLEW_MARGIN) : 0}]
+if {[dict get $before electrical] || $slew_margin > 0} {
+  repair_design -slew_margin $slew_margin
 }
 if {[dict get $before setup] < 0} {
   repair_timing -setup

@@ -26,7 +26,10 @@ R11_PARTITION_ENV = RESULTS=$(R11_PARTITION) SDC=constraints/prc_partition.sdc $
 # The top's hold repair takes delay cells of one stage or more: with the two smallest, most of its paths
 # took two or three cells in a row (runs/recovery-1)
 R11_TOP_DONT_USE = $(DONT_USE) HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
-R11_TOP_ENV = RESULTS=$(R11_TOP) SDC=constraints/prc_top.sdc $(R11_SETTINGS) DONT_USE="$(R11_TOP_DONT_USE)" BLOCK_LEFS=$(R11_PARTITION)/prc_partition.lef \
+# No chain of the top ends on the middle stage of a three-stage synchronizer: with the 1.1 tree the hclk
+# chain ended on u_status_toggle_sync.stage[1], which sign-off's crossings check fails
+R11_TOP_SCAN_NOT_LAST = *_sync.stage?1?*
+R11_TOP_ENV = RESULTS=$(R11_TOP) SDC=constraints/prc_top.sdc $(R11_SETTINGS) DONT_USE="$(R11_TOP_DONT_USE)" SCAN_NOT_LAST=$(R11_TOP_SCAN_NOT_LAST) BLOCK_LEFS=$(R11_PARTITION)/prc_partition.lef \
 	BLOCK_LATENCY=$(R11_PARTITION)/prc_partition_ss.latency \
 	BLOCK_LIBS_SS=$(R11_PARTITION)/prc_partition_ss.lib BLOCK_LIBS_TT=$(R11_PARTITION)/prc_partition_tt.lib \
 	BLOCK_LIBS_FF=$(R11_PARTITION)/prc_partition_ff.lib
@@ -81,12 +84,16 @@ $(R11_PARTITION)/route.odb: $(R11_PARTITION)/route.stamp
 
 # The last limit violations that the extracted wires show are repaired by the ECO stage on the routed
 # database, which changes nothing where there are none
+# In the partition it keeps 5% below the slew limit: with the 1.1 tree a hold buffer's output read 323.4 ps
+# at sign-off against 320 ps, which the stage's own extraction had below the limit
+R11_PARTITION_SLEW_MARGIN = 5
 $(R11_PARTITION)/repair.stamp: private STAGE_INPUTS = $(R11_PARTITION)/route.odb constraints/prc_partition.sdc $(R11_INPUTS) \
 	flow/route_violations.tcl eco/eco.tcl
+$(R11_PARTITION)/repair.stamp: private STAGE_SETTINGS = $(R11_PARTITION_SLEW_MARGIN)
 $(R11_PARTITION)/repair.stamp: $(R11_PARTITION)/route.odb
 $(R11_PARTITION)/repair/route.odb: $(R11_PARTITION)/repair.stamp
 	$(call eco_stage,$(R11_PARTITION_ENV) RESULTS=$(R11_PARTITION)/repair KIT_BANNED=$(KIT_BANNED) \
-		FROZEN_DB=$(R11_PARTITION)/route.odb ECO_TOP_LAYER=M5)
+		FROZEN_DB=$(R11_PARTITION)/route.odb ECO_TOP_LAYER=M5 SLEW_MARGIN=$(R11_PARTITION_SLEW_MARGIN))
 
 $(R11_PARTITION)/final.stamp: private STAGE_INPUTS = $(R11_PARTITION)/repair/route.odb constraints/prc_partition.sdc \
 	$(R11_INPUTS) $(CELL_GDS) flow/final.tcl
@@ -120,7 +127,7 @@ $(R11_TOP)/place.odb: $(R11_TOP)/place.stamp
 
 $(R11_TOP)/cts.stamp: private STAGE_INPUTS = $(R11_TOP)/place.odb constraints/prc_top.sdc $(R11_INPUTS) \
 	$(R11_PARTITION_VIEWS) flow/top_cts.tcl flow/macro_clocks.tcl flow/scan_stitch.tcl
-$(R11_TOP)/cts.stamp: private STAGE_SETTINGS = "$(R11_SETTINGS) $(R11_TOP_DONT_USE)"
+$(R11_TOP)/cts.stamp: private STAGE_SETTINGS = "$(R11_SETTINGS) $(R11_TOP_DONT_USE) $(R11_TOP_SCAN_NOT_LAST)"
 $(R11_TOP)/cts.stamp: $(R11_TOP)/place.odb
 $(R11_TOP)/cts.odb: $(R11_TOP)/cts.stamp
 	$(call layout_stage,top_cts,$(R11_TOP_ENV))

@@ -25,6 +25,10 @@ attach_memory_clocks $memory_clocks
 # Chains stitched again with each leaf's flops together
 set scan_chains {clk {16 17} hclk {18}}
 set scan_not_last {{*_sync.stage\[0\]*} {*u_reset_sync.meta\[0\]*}}
+# SCAN_NOT_LAST, with commas between them, adds patterns of flops that must not end a chain
+if {[info exists env(SCAN_NOT_LAST)] && $env(SCAN_NOT_LAST) ne ""} {
+  lappend scan_not_last {*}[split $env(SCAN_NOT_LAST) ,]
+}
 set scan_by_leaf 1
 source flow/scan_stitch.tcl
 detailed_placement
