@@ -27,6 +27,20 @@ prc_partition_eco,setup_slack_ns,0.092699
 prc_partition_eco,synth_cells,27341
 prc_partition_eco,timed_endpoints,25356
 prc_partition_eco,wire_length_um,293187
+prc_partition_r11,bench_cycles,95531
+prc_partition_r11,bench_turnaround_cycles,9287
+prc_partition_r11,cell_area_um2,4566.57
+prc_partition_r11,core_area_um2,16894.7
+prc_partition_r11,die_area_um2,17472.6
+prc_partition_r11,excepted_endpoints,0
+prc_partition_r11,exceptions,1
+prc_partition_r11,hold_slack_ns,0.008719
+prc_partition_r11,period_ns,1.176
+prc_partition_r11,power_mw,35.431
+prc_partition_r11,setup_slack_ns,0.064479
+prc_partition_r11,synth_cells,27341
+prc_partition_r11,timed_endpoints,25356
+prc_partition_r11,wire_length_um,304077
 prc_top,bench_cycles,95531
 prc_top,bench_turnaround_cycles,9287
 prc_top,cell_area_um2,3843.29
@@ -57,3 +71,18 @@ prc_top_eco,setup_slack_ns,0.149902
 prc_top_eco,synth_cells,13670
 prc_top_eco,timed_endpoints,25271
 prc_top_eco,wire_length_um,502735
+prc_top_r11,bench_cycles,95531
+prc_top_r11,bench_turnaround_cycles,9287
+prc_top_r11,cell_area_um2,3246.3
+prc_top_r11,core_area_um2,103799
+prc_top_r11,die_area_um2,103799
+prc_top_r11,excepted_endpoints,845
+prc_top_r11,exceptions,9
+prc_top_r11,hold_slack_ns,0.012796
+prc_top_r11,max_delays_ns,10.68
+prc_top_r11,period_ns,1.176
+prc_top_r11,power_mw,189.676
+prc_top_r11,setup_slack_ns,0.197772
+prc_top_r11,synth_cells,13670
+prc_top_r11,timed_endpoints,25271
+prc_top_r11,wire_length_um,460851
