@@ -250,3 +250,12 @@ says otherwise. Hold is not timed before the clock tree.
      - 0
      - 0
      - r11x: 31,593 partition and 21,890 top cells
+   * - `r11-3 <r11-3.rst>`_
+     - ``2af1321`` (build), ``17cd501`` (record)
+     - faults found on the clock tree build and their fixes; sign-off record of 1.1 (partition SIGNOFF PASS)
+     - +64.5 / +197.8 (sign-off)
+     - 0
+     - +8.7 / +12.8 (sign-off)
+     - 0
+     - 0
+     - 31,597 partition and 22,123 top cells
