@@ -10,10 +10,9 @@ neighbours.
 Placement and pins
 ------------------
 
-The block is a hard macro of 312.552 x 332.100 um (SIZE of the top's abstract that the 1.0 hand-off wrote from the
-ECO build, runs/release-4). Release 1.1 keeps the outline, pins and
-macros of 1.0, so its abstract is meant to be the same; ``make check-abstracts`` compares them, and has
-compared the partition's so far (runs/r11-1). The sounding pins are on the west edge and the weight
+The block is a hard macro of 312.552 x 332.100 um (SIZE of the top's abstract that the 1.1 hand-off wrote,
+runs/release-5; the 1.0 abstract gives the same). Release 1.1 keeps the outline, pins and macros of 1.0, and
+``make check-abstracts`` finds both levels' abstracts equal to 1.0's (partition 390 pins and 515 shapes alike, top 523 pins and 968 shapes alike, runs/release-5). The sounding pins are on the west edge and the weight
 pins on the east edge, each group spread over about 60 um around the middle of its edge on M4 and M6. The
 AHB, test, clock and reset pins are on the north edge. Signals use M1 to M7 inside the block, and M8 and
 M9 carry its power mesh. The block's IR budget of 3% per rail assumes that the mesh is fed at the bump
@@ -135,12 +134,39 @@ that each stay within one clock. ``scan_in[4p+3:4p]`` and ``scan_out[4p+3:4p]`` 
 bits 16 and 17 are the top's ``clk`` chains and bit 18 its ``hclk`` chain. Both clocks shift at 100 MHz,
 and every clock gate is open while ``scan_en`` is high.
 
+Changes for chip integration from 1.0 to 1.1
+--------------------------------------------
+
+Release 1.1 replaces 1.0 in the chip without a change to its integration:
+
+- Outline, pins (shapes, layers and order), macro placement, supply layers and the M8 and M9 mesh are
+  those of 1.0. Both LEF abstracts equal 1.0's (``make check-abstracts``, runs/release-5).
+- RTL, constraints, port budgets, clocks, resets, handshakes and scan are unchanged: the same frozen
+  netlists are laid out again, and the tables above hold for both releases.
+- Both levels are laid out again on the updated kit, so every delivered file other than the abstracts is
+  new: layouts, netlists, parasitics, timing models and reports. Cell names inside the netlists differ
+  from 1.0's.
+- The top has timing models for the shift mode as well (``prc_top_shift_*.lib``). The func models keep
+  their names.
+- The netlists are one pair, ``prc_partition.v`` and ``prc_top.v``; 1.0 delivered the frozen and the ECO
+  netlists of each level.
+- Timing at the block's pins moves with the new layouts: the top's clock tree reaches the registers
+  467 ps after the clock port on average (sign-off's clock arrival at SS, 407 ps in the first 1.1 build
+  with the 1.0 tree buffers). The timing models give the new arcs.
+- Standard-cell power at TT falls from 6.977 to 6.764 mW per partition and from 6.802 to 6.151
+  mW at the top (runs/release-5); the memories' share is unchanged. Static IR drop reads 0.27% (VDD)
+  and 0.33% (VSS) in the partition and 2.00% and 2.17% at the top, 2.27% and 2.50% per rail together,
+  within 3%.
+- The partitions' views are written from the 1.1 partition and have the 1.0 pins; a top that reads 1.0's
+  partition views cannot be mixed with 1.1's partition layout.
+
 Views delivered
 ---------------
 
-``make handoff`` writes the views into ``build/handoff`` from a clean checkout, after ``make signoff`` has
-built the frozen and the ECO build and signed them off. They describe the ECO build at the updated kit
-(M2 to M5 capacitance raised by 12%, the banned SLVT cells unusable), beside the frozen build's netlists.
+``make handoff`` writes release 1.1's views into ``build/handoff-r11`` from a clean checkout, after ``make
+signoff`` has built the 1.1 layouts and signed them off (``make handoff-1.0`` writes release 1.0's views
+from its ECO build into ``build/handoff``). They describe the 1.1 build on the updated kit (M2 to M5
+capacitance raised by 12%, the banned SLVT cells unusable).
 
 .. list-table::
    :header-rows: 1
@@ -150,20 +176,23 @@ built the frozen and the ECO build and signed them off. They describe the ECO bu
      - how it is written
    * - ``prc_top.gds``
      - the top's layout with the partition's layout once, placed four times
-     - merged from the ECO's final database of the top
+     - merged from the final database of the top
    * - ``prc_top.lef``
      - the top's abstract: outline, pins, and obstructions over every layer it uses
-     - from the ECO's final database
+     - from the final database
    * - ``prc_top_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - the top's timing model at each corner, func mode
      - one session a corner, on the extracted wires, with the on-chip variation derates and without the
        port drivers
+   * - ``prc_top_shift_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - the top's timing model at each corner, shift mode (new in 1.1)
+     - as the func models, with ``scan_en`` and ``test_mode`` held high and both clocks at 100 MHz
    * - ``prc_partition.gds``, ``prc_partition.lef``, ``prc_partition_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - the routed partition, its abstract and timing models
-     - as the top's, from the partition's ECO database
-   * - ``netlists/prc_*_frozen.v``, ``netlists/prc_*_eco.v``
-     - the routed netlists of both levels before and after the ECO
-     - written by the final stage of each build
+     - as the top's, from the partition's final database
+   * - ``netlists/prc_partition.v``, ``netlists/prc_top.v``
+     - the routed netlists of both levels (1.0 delivered the frozen and the ECO netlists side by side)
+     - written by the final stage of each level
    * - ``parasitics/prc_*_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - the wires of both levels at the updated RC
      - extracted with the updated rules. The kit has one set of extraction rules, so the three files of a
@@ -172,9 +201,9 @@ built the frozen and the ECO build and signed them off. They describe the ECO bu
      - the constraints of each mode as read on the final layouts, with the clock latencies of the built
        trees
      - written from the project's constraints with the mode set
-   * - ``reports/prc_partition_eco``, ``reports/prc_top_eco``
+   * - ``reports/prc_partition_r11``, ``reports/prc_top_r11``
      - sign-off's timing reports for each mode and corner, its IR drop per rail and its figures
-     - copied from the sign-off runs of the ECO build
+     - copied from the sign-off runs of the 1.1 build
 
 The timing models keep the 5% derates, so a model's arcs are no faster than the partition's own flat
 timing. The top reads each partition pin from them within 0.2 ps of flat timing on register paths
@@ -190,52 +219,76 @@ times in shift has its arcs in the shift model, the functional ports included.
 
 Each model is compared port by port with flat timing of the same build across both levels, in its own
 mode, setup and hold at each of the three corners (``make handoff-compare``). No port reads better from a
-model by more than 0.5 ps. In both modes inputs agree to 0.1 ps, and outputs read up to 53 ps worse from
+model by more than 0.5 ps. In both modes inputs agree to 0.1 ps, and outputs read up to 41 ps worse from
 the models, which is the clock reconvergence credit that flat timing gives and a model can't carry. The
 comparison is seen to fail on models that are 1 ps faster at one input, ``snd_valid`` in func and
 ``scan_in[5]`` in shift (``make check-handoff-case``).
 
-The shift figures below come from a development run on the 1.0 ECO build, in which the func comparison
-gave the same figures as the release run. Those of release 1.1 will be entered from its own build. The
-columns give the model's slack less flat slack, largest and smallest, with the port where each occurs.
+The figures below come from the release run of 1.1 (runs/release-5). The columns give the model's slack
+less flat slack, largest and smallest, with the port where each occurs.
 
 .. list-table::
    :header-rows: 1
 
-   * - shift, corner and check
+   * - mode, corner and check
      - ports compared
      - largest
      - smallest
-   * - SS setup
+   * - func, SS setup
      - 514
-     - +0.09 ps (``scan_in[9]``)
-     - -79.28 ps (``ahb_hresetn``)
-   * - SS hold
+     - +0.10 ps (``scan_in[9]``)
+     - -74.31 ps (``rst_n``)
+   * - func, SS hold
+     - 513
+     - +0.01 ps (``ahb_hwdata[18]``)
+     - -40.73 ps (``scan_out[4]``)
+   * - func, TT setup
      - 514
-     - +0.00 ps (``wt_ready``)
-     - -52.99 ps (``scan_out[17]``)
-   * - TT setup
+     - +0.09 ps (``scan_in[10]``)
+     - -55.42 ps (``rst_n``)
+   * - func, TT hold
+     - 513
+     - +0.01 ps (``ahb_hwdata[28]``)
+     - -29.27 ps (``scan_out[2]``)
+   * - func, FF setup
      - 514
-     - +0.08 ps (``scan_in[9]``)
-     - -59.90 ps (``ahb_hresetn``)
-   * - TT hold
+     - +0.07 ps (``scan_in[8]``)
+     - -45.09 ps (``rst_n``)
+   * - func, FF hold
+     - 513
+     - +0.00 ps (``snd_valid``)
+     - -23.88 ps (``scan_out[13]``)
+   * - shift, SS setup
      - 514
-     - +0.01 ps (``ahb_hsize[0]``)
-     - -19.93 ps (``scan_out[8]``)
-   * - FF setup
+     - +0.10 ps (``scan_in[9]``)
+     - -73.94 ps (``ahb_hresetn``)
+   * - shift, SS hold
      - 514
-     - +0.06 ps (``scan_in[8]``)
-     - -50.17 ps (``ahb_hresetn``)
-   * - FF hold
+     - +0.01 ps (``ahb_hwdata[18]``)
+     - -40.73 ps (``scan_out[4]``)
+   * - shift, TT setup
      - 514
-     - +0.01 ps (``snd_data[9]``)
-     - -28.95 ps (``scan_out[6]``)
+     - +0.09 ps (``scan_in[10]``)
+     - -54.95 ps (``ahb_hresetn``)
+   * - shift, TT hold
+     - 514
+     - +0.01 ps (``ahb_hwdata[28]``)
+     - -29.27 ps (``scan_out[2]``)
+   * - shift, FF setup
+     - 514
+     - +0.07 ps (``scan_in[8]``)
+     - -44.55 ps (``ahb_hresetn``)
+   * - shift, FF hold
+     - 514
+     - +0.00 ps (``snd_valid``)
+     - -23.88 ps (``scan_out[13]``)
 
 Two inputs need a correction. ``rst_n`` and the crossing of ``ahb_hresetn`` into the ``clk`` domain are
 bounded by a maximum delay that ignores clock latency, while a model writes its checks against its clock
-pin with the tree's latency taken off. Under such a bound the raw models read these inputs up to 465 ps
-better than flat timing. The hand-off therefore raises their setup and recovery arcs on the bounded
-clock by that clock's largest insertion delay (460 ps at SS, 345 ps at TT, 281 ps at FF), and at least to
+pin with the tree's latency taken off. Under such a bound the raw models read these inputs up to about
+the clock's latency better than flat timing (465 ps in 1.0). The hand-off therefore raises their setup and recovery arcs on the bounded
+clock by that clock's largest insertion delay (486 ps at SS, 357 ps at TT, 284 ps at FF in 1.1; 460, 345
+and 281 ps in 1.0), and at least to
 the port's worst path under the bound. The log of each model lists the values. Timed against the clock
 pin in the usual way, these two arcs are then pessimistic by up to the latency spread, which costs
 nothing on an asynchronous reset and a reset crossing. Their hold and removal arcs are unchanged.
@@ -243,8 +296,8 @@ nothing on an asynchronous reset and a reset crossing. Their hold and removal ar
 In shift the same correction applies to other bounds. ``ahb_hresetn`` keeps its bound into the ``clk``
 domain, there 3 ns plus one core period. ``rst_n`` is a tester input timed on ``clk``, and only its path
 into the AHB side's core-state synchronizer keeps a latency-free bound, so its arc on ``hclk`` is raised
-to the worst path under that bound (by 112 ps at SS, where ``hclk``'s largest latency is 72 ps). Without
-the correction the shift models read ``ahb_hresetn`` 381 ps and ``rst_n`` 60 ps better than flat timing
+to the worst path under that bound (in the development run on the 1.0 ECO build by 112 ps at SS, where
+``hclk``'s largest latency is 72 ps). In that run, without the correction, the shift models read ``ahb_hresetn`` 381 ps and ``rst_n`` 60 ps better than flat timing
 at SS. With it, ``rst_n``'s setup reads up to 52 ps worse, because the arc's falling table is raised as
 far as its rising one, which the raise sets to the worst path.
 
