@@ -549,9 +549,16 @@ Each change of the flow acts at a cause that the 1.0 layouts show.
        cells' power
      - BUFx12f and BUFx8 below the root, whose internal power on every clock edge is high for the loads
        that the leaves drive
-     - BUFx4f and BUFx6f below the root, BUFx12f at the root; at the top the tree's internal power falls
-       from 0.78 to 0.45 mW, while in the partition the tree needs 793 buffers for 462 and its power
-       does not fall (trials r11x and r11y)
+     - BUFx4f and BUFx6f below the root, BUFx12f at the root; at the top the tree's power falls from
+       1.72 to 1.41 mW (release 1.1), while in the partition the tree needs 793 buffers for 462 and its
+       power does not fall (trials r11x and r11y)
+   * - sign-off's crossings check on the clock tree build
+     - the stitch behind the tree ended the ``hclk`` chain on the middle stage of a three-stage
+       synchronizer
+     - at the top no chain ends on a synchronizer's ``stage[1]``
+   * - one hold buffer's output 3.4 ps over the slew limit at sign-off in the partition
+     - the repair stage's own extraction read it under the limit
+     - the partition's repair stage keeps 5% below the slew limit
 
 1.1 stays LVT throughout. Standard-cell leakage at TT is under 1% of the standard-cell power, so a higher
 threshold voltage would cost delay for no gain at the corner where power is judged.

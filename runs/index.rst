@@ -259,3 +259,12 @@ says otherwise. Hold is not timed before the clock tree.
      - 0
      - 0
      - 31,597 partition and 22,123 top cells
+   * - `release-5 <release-5.rst>`_
+     - ``17cd501``
+     - release 1.1, clean clone: ``make signoff`` at the release bars, both levels SIGNOFF PASS, every own check but ``boundary-compare``, proofs, unit benches, hand-off views, 1.0 layouts byte for byte
+     - +64.5 / +197.8
+     - 0
+     - +8.7 / +12.8 (flat +9.1)
+     - 0
+     - 0
+     - 31,597 partition and 22,123 top cells
