@@ -167,3 +167,13 @@ baseline-power: $(ECO_TOP)/final.odb $(ECO_PARTITION_VIEWS)
 		signoff run signoff/$$config.toml --only power -j $(SIGNOFF_JOBS) --out build/baseline/$$config || status=1; \
 	done; \
 	exit $$status
+
+# Pictures of both routed 1.1 levels, copied into doc/images
+.PHONY: r11-pictures
+r11-pictures: $(R11_PARTITION)/final.odb $(R11_TOP)/final.odb
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(R11_PARTITION)/final.def LAYOUT_IMAGE=$(R11_PARTITION)/final.png \
+	$(LAYOUT_VIEW) flow/picture.tcl > $(R11_PARTITION)/logs/final_picture.log
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(R11_TOP)/final.def LAYOUT_IMAGE=$(R11_TOP)/final.png BLOCK_LEFS=$(R11_PARTITION)/prc_partition.lef \
+	$(LAYOUT_VIEW) flow/picture.tcl > $(R11_TOP)/logs/final_picture.log
+	convert $(R11_PARTITION)/final.png -resize 800x800 doc/images/partition_r11.png
+	convert $(R11_TOP)/final.png -resize 1000x1000 doc/images/top_r11.png
