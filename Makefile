@@ -93,7 +93,7 @@ $(PARTITION)/cts.odb: $(PARTITION)/cts.stamp
 
 $(PARTITION)/route.stamp: $(PARTITION)/cts.odb
 $(PARTITION)/route.stamp: private STAGE_INPUTS = $(PARTITION)/cts.odb constraints/prc_partition.sdc $(KIT_VIEWS) \
-	flow/platform.tcl flow/read_constraints.tcl flow/partition_route.tcl flow/route_violations.tcl $(LAYOUT_HOOKS)
+	flow/platform.tcl flow/read_constraints.tcl flow/partition_route.tcl flow/route_violations.tcl $(LAYOUT_HOOKS) tools/hold_repair.tcl
 $(PARTITION)/route.odb: $(PARTITION)/route.stamp
 	$(call layout_stage,partition_route,$(PARTITION_ENV))
 	@grep -E "^(worst slack)|Number of violations" $(@D)/logs/partition_route.log | tail -3
@@ -156,7 +156,7 @@ $(TOP)/cts.odb: $(TOP)/cts.stamp
 
 $(TOP)/route.stamp: $(TOP)/cts.odb
 $(TOP)/route.stamp: private STAGE_INPUTS = $(TOP)/cts.odb constraints/prc_top.sdc $(KIT_VIEWS) $(PARTITION_VIEWS) \
-	flow/platform.tcl flow/read_constraints.tcl flow/top_route.tcl flow/route_violations.tcl $(LAYOUT_HOOKS)
+	flow/platform.tcl flow/read_constraints.tcl flow/top_route.tcl flow/route_violations.tcl $(LAYOUT_HOOKS) tools/hold_repair.tcl
 $(TOP)/route.odb: $(TOP)/route.stamp
 	$(call layout_stage,top_route,$(TOP_ENV))
 	@grep -E "^(worst slack)|Number of violations" $(@D)/logs/top_route.log | tail -3

@@ -88,8 +88,14 @@ if {[dict get $before setup] < 0} {
 }
 # HOLD_MARGIN, default 0, has the repair keep that much hold slack
 set hold_margin [expr {[info exists env(HOLD_MARGIN)] ? $env(HOLD_MARGIN) : 0}]
+source tools/hold_repair.tcl
 if {[dict get $before hold] < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+  # DESIGN_AFTER_HOLD, default 0, has the limits repaired again behind the hold repair, which can size a
+  # buffer down to a delay cell that then drives its load too slowly
+  if {[info exists env(DESIGN_AFTER_HOLD)] && $env(DESIGN_AFTER_HOLD)} {
+    repair_design -slew_margin $slew_margin
+  }
 }
 report_state "repaired, on estimated wires for the changed nets"
 

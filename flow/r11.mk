@@ -29,7 +29,10 @@ R11_TOP_DONT_USE = $(DONT_USE) HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
 # No chain of the top ends on the middle stage of a three-stage synchronizer: with the 1.1 tree the hclk
 # chain ended on u_status_toggle_sync.stage[1], which sign-off's crossings check fails
 R11_TOP_SCAN_NOT_LAST = *_sync.stage?1?*
-R11_TOP_ENV = RESULTS=$(R11_TOP) SDC=constraints/prc_top.sdc $(R11_SETTINGS) DONT_USE="$(R11_TOP_DONT_USE)" SCAN_NOT_LAST=$(R11_TOP_SCAN_NOT_LAST) BLOCK_LEFS=$(R11_PARTITION)/prc_partition.lef \
+# The top's hold repairs pad no end that already meets their margin (runs/r11-4)
+R11_TOP_HOLD_MISSED_ONLY = 1
+R11_TOP_ENV = RESULTS=$(R11_TOP) SDC=constraints/prc_top.sdc $(R11_SETTINGS) DONT_USE="$(R11_TOP_DONT_USE)" SCAN_NOT_LAST=$(R11_TOP_SCAN_NOT_LAST) \
+	HOLD_MISSED_ONLY=$(R11_TOP_HOLD_MISSED_ONLY) BLOCK_LEFS=$(R11_PARTITION)/prc_partition.lef \
 	BLOCK_LATENCY=$(R11_PARTITION)/prc_partition_ss.latency \
 	BLOCK_LIBS_SS=$(R11_PARTITION)/prc_partition_ss.lib BLOCK_LIBS_TT=$(R11_PARTITION)/prc_partition_tt.lib \
 	BLOCK_LIBS_FF=$(R11_PARTITION)/prc_partition_ff.lib
@@ -75,7 +78,7 @@ $(R11_PARTITION)/cts.odb: $(R11_PARTITION)/cts.stamp
 	@grep -E "^(worst slack|tns)" $(@D)/logs/partition_cts.log
 
 $(R11_PARTITION)/route.stamp: private STAGE_INPUTS = $(R11_PARTITION)/cts.odb constraints/prc_partition.sdc $(R11_INPUTS) \
-	flow/partition_route.tcl flow/route_violations.tcl
+	flow/partition_route.tcl flow/route_violations.tcl tools/hold_repair.tcl
 $(R11_PARTITION)/route.stamp: private STAGE_SETTINGS = "$(R11_SETTINGS)"
 $(R11_PARTITION)/route.stamp: $(R11_PARTITION)/cts.odb
 $(R11_PARTITION)/route.odb: $(R11_PARTITION)/route.stamp
@@ -88,7 +91,7 @@ $(R11_PARTITION)/route.odb: $(R11_PARTITION)/route.stamp
 # at sign-off against 320 ps, which the stage's own extraction had below the limit
 R11_PARTITION_SLEW_MARGIN = 5
 $(R11_PARTITION)/repair.stamp: private STAGE_INPUTS = $(R11_PARTITION)/route.odb constraints/prc_partition.sdc $(R11_INPUTS) \
-	flow/route_violations.tcl eco/eco.tcl
+	flow/route_violations.tcl eco/eco.tcl tools/hold_repair.tcl
 $(R11_PARTITION)/repair.stamp: private STAGE_SETTINGS = $(R11_PARTITION_SLEW_MARGIN)
 $(R11_PARTITION)/repair.stamp: $(R11_PARTITION)/route.odb
 $(R11_PARTITION)/repair/route.odb: $(R11_PARTITION)/repair.stamp
@@ -134,23 +137,24 @@ $(R11_TOP)/cts.odb: $(R11_TOP)/cts.stamp
 	@grep -E "^(worst slack|tns)" $(@D)/logs/top_cts.log
 
 $(R11_TOP)/route.stamp: private STAGE_INPUTS = $(R11_TOP)/cts.odb constraints/prc_top.sdc $(R11_INPUTS) \
-	$(R11_PARTITION_VIEWS) flow/top_route.tcl flow/route_violations.tcl
-$(R11_TOP)/route.stamp: private STAGE_SETTINGS = "$(R11_SETTINGS) $(R11_TOP_DONT_USE)"
+	$(R11_PARTITION_VIEWS) flow/top_route.tcl flow/route_violations.tcl tools/hold_repair.tcl
+$(R11_TOP)/route.stamp: private STAGE_SETTINGS = "$(R11_SETTINGS) $(R11_TOP_DONT_USE) $(R11_TOP_HOLD_MISSED_ONLY)"
 $(R11_TOP)/route.stamp: $(R11_TOP)/cts.odb
 $(R11_TOP)/route.odb: $(R11_TOP)/route.stamp
 	$(call layout_stage,top_route,$(R11_TOP_ENV))
 	@grep -E "^(worst slack)|Number of violations" $(@D)/logs/top_route.log | tail -3
 
-# Hold at FF on the extracted wires is kept at 8 ps, as flat timing across the levels reads the top's
-# registers some ps worse than the top alone
-R11_TOP_HOLD_MARGIN = 8
-$(R11_TOP)/repair.stamp: private STAGE_SETTINGS = $(R11_TOP_HOLD_MARGIN)
+# Hold at FF on the extracted wires is kept at 10 ps: with the padding gone, sign-off read the top's worst
+# hold end 1.7 ps below this stage's own extraction (6.2 against 7.9 ps, trial r11z in runs/r11-4), and
+# 1.0 held +7.3 ps
+R11_TOP_HOLD_MARGIN = 10
+$(R11_TOP)/repair.stamp: private STAGE_SETTINGS = "$(R11_TOP_DONT_USE)" $(R11_TOP_HOLD_MARGIN) $(R11_TOP_HOLD_MISSED_ONLY)
 $(R11_TOP)/repair.stamp: private STAGE_INPUTS = $(R11_TOP)/route.odb constraints/prc_top.sdc $(R11_INPUTS) \
-	$(R11_PARTITION_VIEWS) flow/route_violations.tcl eco/eco.tcl
+	$(R11_PARTITION_VIEWS) flow/route_violations.tcl eco/eco.tcl tools/hold_repair.tcl
 $(R11_TOP)/repair.stamp: $(R11_TOP)/route.odb
 $(R11_TOP)/repair/route.odb: $(R11_TOP)/repair.stamp
 	$(call eco_stage,$(R11_TOP_ENV) RESULTS=$(R11_TOP)/repair KIT_BANNED=$(KIT_BANNED) \
-		FROZEN_DB=$(R11_TOP)/route.odb ECO_TOP_LAYER=M7 HOLD_MARGIN=$(R11_TOP_HOLD_MARGIN))
+		FROZEN_DB=$(R11_TOP)/route.odb ECO_TOP_LAYER=M7 HOLD_MARGIN=$(R11_TOP_HOLD_MARGIN) DESIGN_AFTER_HOLD=1)
 
 $(R11_TOP)/final.stamp: private STAGE_INPUTS = $(R11_TOP)/repair/route.odb $(R11_PARTITION)/final.gds constraints/prc_top.sdc \
 	$(R11_INPUTS) $(R11_PARTITION_VIEWS) $(CELL_GDS) flow/final.tcl

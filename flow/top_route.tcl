@@ -16,7 +16,9 @@ global_route -start_incremental
 repair_design
 set setup_margin [expr {[info exists env(SETUP_MARGIN)] ? $env(SETUP_MARGIN) : 30}]
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin 6
+# Options of the hold repair (with HOLD_MISSED_ONLY, no padding of ends that already meet the margin)
+source tools/hold_repair.tcl
+repair_timing -hold -hold_margin 6 {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental
 
