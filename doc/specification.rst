@@ -559,6 +559,14 @@ Each change of the flow acts at a cause that the 1.0 layouts show.
    * - one hold buffer's output 3.4 ps over the slew limit at sign-off in the partition
      - the repair stage's own extraction read it under the limit
      - the partition's repair stage keeps 5% below the slew limit
+   * - 4,400 hold buffers at the top of the first 1.1 build: 3,815 on global routes for 794 ends under
+       the margin, and 522 on the extracted wires for 3 ends under it
+     - each hold repair also pads ends that already meet its margin, up to several ps beyond it
+     - at the top both hold repairs repair only the ends under their margin; the repair on the extracted
+       wires keeps 10 ps at FF, since sign-off read the top's worst end 1.7 ps below the stage's own
+       extraction, and repairs the limits again behind it; the top then holds 1,244 hold buffers. The
+       partition keeps its repairs: trials without the padding moved its setup repair by several hundred
+       buffers either way and did not lower its power (runs/r11-4)
 
 1.1 stays LVT throughout. Standard-cell leakage at TT is under 1% of the standard-cell power, so a higher
 threshold voltage would cost delay for no gain at the corner where power is judged.

@@ -268,3 +268,12 @@ says otherwise. Hold is not timed before the clock tree.
      - 0
      - 0
      - 31,597 partition and 22,123 top cells
+   * - `r11-4 <r11-4.rst>`_
+     - ``af54c6b``
+     - hold repairs without padding: trials at both levels, the second 1.1 top and its sign-off record (SIGNOFF PASS), the path record of hold in shift
+     - +64.5 / +164.1 (sign-off)
+     - 0
+     - +8.7 / +7.2 (sign-off; flat +7.2 in shift)
+     - 0
+     - 0
+     - 31,597 partition and 18,967 top cells

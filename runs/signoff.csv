@@ -73,16 +73,16 @@ prc_top_eco,timed_endpoints,25271
 prc_top_eco,wire_length_um,502735
 prc_top_r11,bench_cycles,95531
 prc_top_r11,bench_turnaround_cycles,9287
-prc_top_r11,cell_area_um2,3246.3
+prc_top_r11,cell_area_um2,2988.45
 prc_top_r11,core_area_um2,103799
 prc_top_r11,die_area_um2,103799
 prc_top_r11,excepted_endpoints,845
 prc_top_r11,exceptions,9
-prc_top_r11,hold_slack_ns,0.012796
+prc_top_r11,hold_slack_ns,0.007226
 prc_top_r11,max_delays_ns,10.68
 prc_top_r11,period_ns,1.176
-prc_top_r11,power_mw,189.676
-prc_top_r11,setup_slack_ns,0.197772
+prc_top_r11,power_mw,189.52
+prc_top_r11,setup_slack_ns,0.164092
 prc_top_r11,synth_cells,13670
 prc_top_r11,timed_endpoints,25271
-prc_top_r11,wire_length_um,460851
+prc_top_r11,wire_length_um,455288
