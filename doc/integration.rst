@@ -11,8 +11,8 @@ Placement and pins
 ------------------
 
 The block is a hard macro of 312.552 x 332.100 um (SIZE of the top's abstract that the 1.1 hand-off wrote,
-runs/release-5; the 1.0 abstract gives the same). Release 1.1 keeps the outline, pins and macros of 1.0, and
-``make check-abstracts`` finds both levels' abstracts equal to 1.0's (partition 390 pins and 515 shapes alike, top 523 pins and 968 shapes alike, runs/release-5). The sounding pins are on the west edge and the weight
+runs/release-6; the 1.0 abstract gives the same). Release 1.1 keeps the outline, pins and macros of 1.0, and
+``make check-abstracts`` finds both levels' abstracts equal to 1.0's (partition 390 pins and 515 shapes alike, top 523 pins and 968 shapes alike, runs/release-6). The sounding pins are on the west edge and the weight
 pins on the east edge, each group spread over about 60 um around the middle of its edge on M4 and M6. The
 AHB, test, clock and reset pins are on the north edge. Signals use M1 to M7 inside the block, and M8 and
 M9 carry its power mesh. The block's IR budget of 3% per rail assumes that the mesh is fed at the bump
@@ -140,7 +140,7 @@ Changes for chip integration from 1.0 to 1.1
 Release 1.1 replaces 1.0 in the chip without a change to its integration:
 
 - Outline, pins (shapes, layers and order), macro placement, supply layers and the M8 and M9 mesh are
-  those of 1.0. Both LEF abstracts equal 1.0's (``make check-abstracts``, runs/release-5).
+  those of 1.0. Both LEF abstracts equal 1.0's (``make check-abstracts``, runs/release-6).
 - RTL, constraints, port budgets, clocks, resets, handshakes and scan are unchanged: the same frozen
   netlists are laid out again, and the tables above hold for both releases.
 - Both levels are laid out again on the updated kit, so every delivered file other than the abstracts is
@@ -151,10 +151,10 @@ Release 1.1 replaces 1.0 in the chip without a change to its integration:
 - The netlists are one pair, ``prc_partition.v`` and ``prc_top.v``; 1.0 delivered the frozen and the ECO
   netlists of each level.
 - Timing at the block's pins moves with the new layouts: the top's clock tree reaches the registers
-  467 ps after the clock port on average (sign-off's clock arrival at SS, 407 ps in the first 1.1 build
-  with the 1.0 tree buffers). The timing models give the new arcs.
-- Standard-cell power at TT falls from 6.977 to 6.764 mW per partition and from 6.802 to 6.151
-  mW at the top (runs/release-5); the memories' share is unchanged. Static IR drop reads 0.27% (VDD)
+  467 ps after the clock port on average (sign-off's clock arrival at SS, runs/r11-4; 407 ps in the first
+  1.1 build with the 1.0 tree buffers). The timing models give the new arcs.
+- Standard-cell power at TT falls from 6.977 to 6.764 mW per partition and from 6.802 to 5.998
+  mW at the top (runs/release-6); the memories' share is unchanged. Static IR drop reads 0.27% (VDD)
   and 0.33% (VSS) in the partition and 2.00% and 2.17% at the top, 2.27% and 2.50% per rail together,
   within 3%.
 - The partitions' views are written from the 1.1 partition and have the 1.0 pins; a top that reads 1.0's
@@ -219,12 +219,12 @@ times in shift has its arcs in the shift model, the functional ports included.
 
 Each model is compared port by port with flat timing of the same build across both levels, in its own
 mode, setup and hold at each of the three corners (``make handoff-compare``). No port reads better from a
-model by more than 0.5 ps. In both modes inputs agree to 0.1 ps, and outputs read up to 41 ps worse from
+model by more than 0.5 ps. In both modes inputs agree to 0.1 ps, and outputs read up to 53 ps worse from
 the models, which is the clock reconvergence credit that flat timing gives and a model can't carry. The
 comparison is seen to fail on models that are 1 ps faster at one input, ``snd_valid`` in func and
 ``scan_in[5]`` in shift (``make check-handoff-case``).
 
-The figures below come from the release run of 1.1 (runs/release-5). The columns give the model's slack
+The figures below come from the release run of 1.1 (runs/release-6). The columns give the model's slack
 less flat slack, largest and smallest, with the port where each occurs.
 
 .. list-table::
@@ -236,52 +236,52 @@ less flat slack, largest and smallest, with the port where each occurs.
      - smallest
    * - func, SS setup
      - 514
-     - +0.10 ps (``scan_in[9]``)
-     - -74.31 ps (``rst_n``)
+     - +0.10 ps (``scan_in[10]``)
+     - -73.29 ps (``rst_n``)
    * - func, SS hold
      - 513
-     - +0.01 ps (``ahb_hwdata[18]``)
-     - -40.73 ps (``scan_out[4]``)
+     - +0.00 ps (``ahb_haddr[11]``)
+     - -52.79 ps (``scan_out[7]``)
    * - func, TT setup
      - 514
-     - +0.09 ps (``scan_in[10]``)
-     - -55.42 ps (``rst_n``)
+     - +0.09 ps (``scan_in[5]``)
+     - -54.92 ps (``rst_n``)
    * - func, TT hold
      - 513
-     - +0.01 ps (``ahb_hwdata[28]``)
-     - -29.27 ps (``scan_out[2]``)
+     - +0.01 ps (``snd_valid``)
+     - -29.99 ps (``scan_out[12]``)
    * - func, FF setup
      - 514
-     - +0.07 ps (``scan_in[8]``)
-     - -45.09 ps (``rst_n``)
+     - +0.07 ps (``scan_in[10]``)
+     - -44.81 ps (``rst_n``)
    * - func, FF hold
      - 513
-     - +0.00 ps (``snd_valid``)
-     - -23.88 ps (``scan_out[13]``)
+     - +0.01 ps (``ahb_haddr[8]``)
+     - -26.11 ps (``scan_out[5]``)
    * - shift, SS setup
      - 514
-     - +0.10 ps (``scan_in[9]``)
-     - -73.94 ps (``ahb_hresetn``)
+     - +0.09 ps (``scan_in[6]``)
+     - -72.79 ps (``ahb_hresetn``)
    * - shift, SS hold
      - 514
-     - +0.01 ps (``ahb_hwdata[18]``)
-     - -40.73 ps (``scan_out[4]``)
+     - +0.00 ps (``ahb_haddr[11]``)
+     - -52.79 ps (``scan_out[7]``)
    * - shift, TT setup
      - 514
-     - +0.09 ps (``scan_in[10]``)
-     - -54.95 ps (``ahb_hresetn``)
+     - +0.09 ps (``scan_in[9]``)
+     - -54.35 ps (``ahb_hresetn``)
    * - shift, TT hold
      - 514
-     - +0.01 ps (``ahb_hwdata[28]``)
-     - -29.27 ps (``scan_out[2]``)
+     - +0.01 ps (``snd_valid``)
+     - -29.99 ps (``scan_out[12]``)
    * - shift, FF setup
      - 514
-     - +0.07 ps (``scan_in[8]``)
-     - -44.55 ps (``ahb_hresetn``)
+     - +0.07 ps (``scan_in[10]``)
+     - -44.20 ps (``ahb_hresetn``)
    * - shift, FF hold
      - 514
-     - +0.00 ps (``snd_valid``)
-     - -23.88 ps (``scan_out[13]``)
+     - +0.01 ps (``ahb_haddr[8]``)
+     - -26.11 ps (``scan_out[5]``)
 
 Two inputs need a correction. ``rst_n`` and the crossing of ``ahb_hresetn`` into the ``clk`` domain are
 bounded by a maximum delay that ignores clock latency, while a model writes its checks against its clock

@@ -277,3 +277,12 @@ says otherwise. Hold is not timed before the clock tree.
      - 0
      - 0
      - 31,597 partition and 18,967 top cells
+   * - `release-6 <release-6.rst>`_
+     - ``a4df0c9``
+     - release 1.1, second build, clean clone: ``make signoff`` at the release bars, both levels SIGNOFF PASS, every own check but ``boundary-compare``, proofs, unit benches, hand-off views, 1.0 layouts byte for byte
+     - +64.5 / +164.1
+     - 0
+     - +8.7 / +7.2 (flat +9.1 func, +7.2 shift)
+     - 0
+     - 0
+     - 31,597 partition and 18,967 top cells
