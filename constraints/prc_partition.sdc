@@ -7,8 +7,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
 
-# Core clock
-set clk_period [expr {$mode eq "shift" ? 10000.0 : 1176.0}]
+# Core clock. The speed grade sets its func period in CORE_PERIOD (ps): 1176 for 850 MHz, 1000 for 1 GHz.
+set core_period 1176.0
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
+set clk_period [expr {$mode eq "shift" ? 10000.0 : $core_period}]
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

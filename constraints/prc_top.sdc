@@ -7,8 +7,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
 
-# Core clock
-set clk_period [expr {$mode eq "shift" ? 10000.0 : 1176.0}]
+# Core clock. The speed grade sets its func period in CORE_PERIOD (ps): 1176 for 850 MHz, 1000 for 1 GHz.
+set core_period 1176.0
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
+set clk_period [expr {$mode eq "shift" ? 10000.0 : $core_period}]
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -52,13 +56,13 @@ set fabric_test [expr {0.3 * $hclk_period}]
 set fabric_delay [expr {$mode eq "shift" ? $fabric_test : 1800}]
 
 # Crossings between clk and hclk: two- and three-flop synchronizers and data held behind a four-phase
-# handshake. The clocks are asynchronous, so each path keeps only a bound: one core period towards hclk, and
-# two core periods towards clk, which held data always has before its request clears the three-flop
-# synchronizer.
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay -ignore_clock_latency 2352 -from [get_clocks hclk] -to [get_clocks clk]
+# handshake. The clocks are asynchronous, so each path keeps only a bound, taken from the func core period in
+# both modes: one core period towards hclk, and two core periods towards clk, which held data always has
+# before its request clears the three-flop synchronizer.
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -from [get_clocks hclk] -to [get_clocks clk]
 # The AHB reset enters the core's reset-state synchronizer straight from its pin, after its outside delay
-set_max_delay -ignore_clock_latency [expr {$fabric_delay + 1176}] -from [get_ports ahb_hresetn] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency [expr {$fabric_delay + $core_period}] -from [get_ports ahb_hresetn] -to [get_clocks clk]
 # No hold relation exists between the asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # No hold relation exists between the asynchronous clocks
@@ -70,10 +74,10 @@ if {$mode eq "shift"} {
   set_input_delay {*}$core -max $core_test [get_ports rst_n]
   set_input_delay {*}$core -min 0 [get_ports rst_n]
   # The tester's reset also enters the AHB side's core-state synchronizer, after its outside delay
-  set_max_delay -ignore_clock_latency [expr {$core_test + 1176}] -from [get_ports rst_n] -to [get_clocks hclk]
+  set_max_delay -ignore_clock_latency [expr {$core_test + $core_period}] -from [get_ports rst_n] -to [get_clocks hclk]
 } else {
   # Asynchronous assertion into the reset synchronizer, bounded by one core period
-  set_max_delay -ignore_clock_latency 1176 -from [get_ports rst_n]
+  set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
   if {[info exists ::env(SIGNOFF_MODE)]} {
     # Asynchronous assertion into the reset synchronizer has no hold relation to clk
     set_false_path -hold -from [get_ports rst_n]

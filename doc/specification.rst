@@ -225,11 +225,43 @@ Every crossing is between ``hclk`` and ``clk`` at the top. The configuration is 
 under a synchronized request, tap accesses use a four-phase handshake with held data, and status uses
 handshake or toggle synchronizers. Event and handshake synchronizers have three flops, and the
 synchronizers that carry each domain's reset state to the other have two. The reset state therefore
-always arrives first. Each crossing path is constrained with ``set_max_delay -datapath_only`` of one
-period of the receiving clock. Held data then settles within one receiving cycle, while the request that
-follows it takes at least two cycles through its synchronizer. No other exception crosses the clocks. The
-path from ``rst_n`` to the synchronizer's asynchronous clear is a false path, because the synchronizer
-exists to take that edge at any phase.
+always arrives first. Each crossing path keeps a bound on its data path alone
+(``set_max_delay -ignore_clock_latency``), and no other exception crosses the clocks. Every bound is
+derived from the func core period T, in both modes, so that a speed grade changes them with its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - bound
+     - 850 MHz
+     - 1 GHz
+   * - ``clk`` to ``hclk``
+     - T
+     - 1.176 ns
+     - 1.000 ns
+   * - ``hclk`` to ``clk``
+     - 2 T
+     - 2.352 ns
+     - 2.000 ns
+   * - ``ahb_hresetn`` to ``clk``
+     - AHB input delay + T
+     - 2.976 ns
+     - 2.800 ns
+   * - ``rst_n`` to the reset synchronizer (func)
+     - T
+     - 1.176 ns
+     - 1.000 ns
+   * - ``rst_n`` to ``hclk`` (shift)
+     - 30% of the shift period + T
+     - 4.176 ns
+     - 4.000 ns
+
+Held AHB data towards ``clk`` settles within two core periods, which is the least time that its request
+takes through the three-flop synchronizer, so the core never reads it while it moves. The AHB reset reaches
+the core's reset-state synchronizer within one core period after its AHB input delay, so the reset state
+still arrives ahead of any request. The path from ``rst_n`` to the synchronizer's asynchronous clear has no
+hold check, because the synchronizer exists to take that edge at any phase.
 
 Resets
 ~~~~~~
