@@ -1,13 +1,4 @@
-# prc_partition: what the frozen build and the ECO build sign off alike
-design = "designs/prc_partition.json"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/prc_partition.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/prc_partition.sdc"]
+# prc_partition: what every build and speed grade signs off alike
 
 # Port budgets: every port meets a top-level register in the channel beside the partition, so each side
 # starts with half the period. The scan ports go on to the tester, which allows 30% of the shift period.

@@ -1,5 +1,5 @@
 # prc_partition after the kit update: the ECO on the frozen database, timed with the updated extraction rules
-include = ["signoff/prc_partition.limits.toml", "signoff/prc_partition.common.toml"]
+include = ["signoff/prc_partition.limits.toml", "signoff/prc_partition.modes.toml", "signoff/prc_partition.common.toml"]
 
 # The frozen database can be judged at the updated RC too, with -D level=build/flow/prc_partition
 [vars]

@@ -1,6 +1,6 @@
 # prc_partition of release 1.1: laid out again from the frozen netlist on the updated kit, timed with the
 # updated extraction rules
-include = ["signoff/prc_partition.limits.toml", "signoff/prc_partition.common.toml"]
+include = ["signoff/prc_partition.limits.toml", "signoff/prc_partition.modes.toml", "signoff/prc_partition.common.toml"]
 
 # Three times the analysis time: the equivalence proof that sets mutant 5 aside ran out of time in the
 # release run of 1.0 and in the first run of this configuration, and counted as a survivor

@@ -1,13 +1,4 @@
-# prc_top: what the frozen build and the ECO build sign off alike
-design = "design.json"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/prc_top.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/prc_top.sdc"]
+# prc_top: what every build and speed grade signs off alike
 
 # Memories
 [[macro]]

@@ -1,5 +1,5 @@
 # prc_top: the spine, the weight banks and the four placements of the hardened partition
-include = ["signoff/prc_top.limits.toml", "signoff/prc_top.bumps.toml", "signoff/prc_top.common.toml"]
+include = ["signoff/prc_top.limits.toml", "signoff/prc_top.bumps.toml", "signoff/prc_top.modes.toml", "signoff/prc_top.common.toml"]
 
 [files]
 synth = "build/flow/prc_top/synth.v"

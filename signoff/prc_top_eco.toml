@@ -1,6 +1,6 @@
 # prc_top after the kit update: the ECO on the frozen database with the partition's ECO views, timed with
 # the updated extraction rules
-include = ["signoff/prc_top.limits.toml", "signoff/prc_top.bumps.toml", "signoff/prc_top.common.toml"]
+include = ["signoff/prc_top.limits.toml", "signoff/prc_top.bumps.toml", "signoff/prc_top.modes.toml", "signoff/prc_top.common.toml"]
 
 # The frozen database can be judged at the updated RC too, with -D level=build/flow/prc_top and
 # -D partition=build/flow/prc_partition

@@ -1,6 +1,6 @@
 # prc_top of release 1.1: laid out again from the frozen netlist on the updated kit, with the partition's
 # 1.1 views, timed with the updated extraction rules
-include = ["signoff/prc_top.limits.toml", "signoff/prc_top.bumps.toml", "signoff/prc_top.common.toml"]
+include = ["signoff/prc_top.limits.toml", "signoff/prc_top.bumps.toml", "signoff/prc_top.modes.toml", "signoff/prc_top.common.toml"]
 
 [files]
 synth = "build/flow/prc_top/synth.v"
