@@ -27,6 +27,7 @@ export THREADS TECH_LEF CELL_LEF MACRO_LEFS WIRE_RC TRACKS CELL_LIBS_SS CELL_LIB
 include eco/eco.mk
 include flow/cells.mk
 include flow/r11.mk
+include flow/grade.mk
 include flow/handoff.mk
 include flow/abstracts.mk
 

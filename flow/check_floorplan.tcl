@@ -1,7 +1,9 @@
 # Floorplan and scan targets of the placed prc_partition in LAYOUT_DB
 
 read_lef $env(TECH_LEF)
-read_lef $env(CELL_LEF)
+foreach lef $env(CELL_LEF) {
+  read_lef $lef
+}
 foreach lef $env(MACRO_LEFS) {
   read_lef $lef
 }

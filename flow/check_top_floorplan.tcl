@@ -1,7 +1,9 @@
 # Floorplan targets of prc_top in LAYOUT_DB
 
 read_lef $env(TECH_LEF)
-read_lef $env(CELL_LEF)
+foreach lef $env(CELL_LEF) {
+  read_lef $lef
+}
 foreach lef [concat $env(MACRO_LEFS) $env(BLOCK_LEFS)] {
   read_lef $lef
 }

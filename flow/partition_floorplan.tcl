@@ -25,6 +25,10 @@ foreach inst [$block getInsts] {
 set core_area [expr {($cell_area + $macro_area) / 0.56}]
 set core_width [expr {ceil(sqrt($core_area / 1.5) / $site_width) * $site_width}]
 set core_height [expr {ceil(1.5 * $core_width / $row_height / 2) * 2 * $row_height}]
+# A speed grade keeps the 850 MHz core (CORE_SIZE, width and height in um), so that it fits the same chip
+if {[info exists env(CORE_SIZE)]} {
+  lassign $env(CORE_SIZE) core_width core_height
+}
 set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -1,7 +1,9 @@
 # Kit views for every layout stage
 
 read_lef $env(TECH_LEF)
-read_lef $env(CELL_LEF)
+foreach lef $env(CELL_LEF) {
+  read_lef $lef
+}
 foreach lef $env(MACRO_LEFS) {
   read_lef $lef
 }

@@ -3,7 +3,9 @@
 # scan output of the same number, with that chain's length from BLOCK_CHAINS.
 
 read_lef $env(TECH_LEF)
-read_lef $env(CELL_LEF)
+foreach lef $env(CELL_LEF) {
+  read_lef $lef
+}
 foreach lef [concat $env(MACRO_LEFS) [expr {[info exists env(BLOCK_LEFS)] ? $env(BLOCK_LEFS) : {}}]] {
   read_lef $lef
 }

@@ -95,8 +95,18 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 12.0 -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 12.0 -offset 3.0
+# M8 and M9 carry power only. STRAPS_M8 and STRAPS_M9 (width, spacing, pitch and offset in um) let a speed
+# grade of higher current put two straps of each net under every bump.
+set straps_m8 {1.6 1.6 12.0 3.0}
+set straps_m9 {1.6 1.6 12.0 3.0}
+foreach layer {M8 M9} {
+  set name STRAPS_$layer
+  if {[info exists env($name)]} {
+    set straps_[string tolower $layer] $env($name)
+  }
+  lassign [set straps_[string tolower $layer]] width spacing pitch offset
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -1,0 +1,222 @@
+# The 1 GHz speed grade: both levels synthesized again from their RTL at a 1.000 ns core period and laid out
+# on the updated kit in the outline, pins, macros and bumps of the 850 MHz grade. The stage scripts are those
+# of release 1.1; the settings below are where the grade differs.
+
+GRADE = build/grade
+GRADE_PARTITION = $(GRADE)/prc_partition
+GRADE_TOP = $(GRADE)/prc_top
+GRADE_PARTITION_VIEWS = $(GRADE_PARTITION)/prc_partition.lef $(GRADE_PARTITION)/prc_partition_ss.lib \
+	$(GRADE_PARTITION)/prc_partition_tt.lib $(GRADE_PARTITION)/prc_partition_ff.lib $(GRADE_PARTITION)/prc_partition_ss.latency
+GRADE_PERIOD = 1000
+# The netlists come from synthesis at the grade's period, or with GRADE_NETLISTS=frozen from the 850 MHz
+# synthesis as frozen
+GRADE_NETLISTS ?= synth
+GRADE_PARTITION_FILES = $(shell python3 flow/design_files.py designs/prc_partition_1ghz.json)
+GRADE_TOP_FILES = $(shell python3 flow/design_files.py designs/prc_top_1ghz.json)
+
+# SLVT beside LVT, from the updated kit: its Liberty copies where it bans cells, the platform's elsewhere.
+# LVT comes first, so that flops and clock buffers stay LVT.
+GRADE_KIT_LIBS_SS = $(KIT)/lib/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz $(KIT)/lib/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
+	$(KIT)/lib/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
+GRADE_SLVT_SS = $(GRADE_KIT_LIBS_SS) $(wildcard $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_2*.lib.gz) \
+	$(wildcard $(LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_2*.lib.gz)
+GRADE_SLVT_TT = $(subst _SS_,_TT_,$(GRADE_SLVT_SS))
+GRADE_SLVT_FF = $(subst _SS_,_FF_,$(GRADE_SLVT_SS))
+GRADE_KIT_LIBS = $(GRADE_KIT_LIBS_SS) $(subst _SS_,_TT_,$(GRADE_KIT_LIBS_SS)) $(subst _SS_,_FF_,$(GRADE_KIT_LIBS_SS))
+$(GRADE_KIT_LIBS): $(KIT)/summary.txt
+GRADE_CELL_LEF = $(CELL_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+GRADE_CELL_GDS = $(CELL_GDS) $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GRADE_DONT_USE = $(DONT_USE) $(shell cat $(KIT_DONT_USE) 2>/dev/null)
+GRADE_KIT = CELL_LIBS_SS="$(CELL_LIBS_SS) $(GRADE_SLVT_SS)" CELL_LIBS_TT="$(CELL_LIBS_TT) $(GRADE_SLVT_TT)" \
+	CELL_LIBS_FF="$(CELL_LIBS_FF) $(GRADE_SLVT_FF)" CELL_LEF="$(GRADE_CELL_LEF)" CELL_GDS="$(GRADE_CELL_GDS)" \
+	CORE_PERIOD=$(GRADE_PERIOD)
+GRADE_VIEWS = $(GRADE_SLVT_SS) $(GRADE_SLVT_TT) $(GRADE_SLVT_FF) $(GRADE_CELL_LEF) $(GRADE_CELL_GDS)
+
+# The 850 MHz partition's core, which the grade keeps
+GRADE_CORE_SIZE = 106.056 159.300
+
+GRADE_HOOKS = $(R11_HOOKS)
+GRADE_SETUP_MARGIN = 10
+GRADE_CLOCK_BUFFERS = $(R11_CLOCK_BUFFERS)
+GRADE_SETTINGS = $(GRADE_KIT) WIRE_RC=$(KIT_WIRE_RC) RCX_RULES=$(KIT_RCX_RULES) LAYOUT_HOOKS=$(GRADE_HOOKS) \
+	SETUP_MARGIN=$(GRADE_SETUP_MARGIN) HOLD_AT_CTS=0 PLACER_REPAIR=0 PLACE_SETUP_REPAIR="" \
+	CLOCK_BUFFERS=$(GRADE_CLOCK_BUFFERS)
+GRADE_INPUTS = $(KIT_VIEWS) $(ECO_KIT_VIEWS) $(GRADE_VIEWS) $(GRADE_HOOKS) $(LAYOUT_HOOKS) flow/platform.tcl \
+	flow/read_constraints.tcl
+
+GRADE_PARTITION_ENV = RESULTS=$(GRADE_PARTITION) SDC=constraints/prc_partition.sdc $(GRADE_SETTINGS) \
+	DONT_USE="$(GRADE_DONT_USE)" CORE_SIZE="$(GRADE_CORE_SIZE)"
+GRADE_TOP_DONT_USE = $(GRADE_DONT_USE) HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
+# The top's M8 and M9 straps at a pitch of 8 um, so that every 16 um pad of either net meets two straps of
+# its own net: at 12 um each VDD pad met two and each VSS pad one (216 VSS feed points against 450 for VDD)
+GRADE_STRAPS_M8 = 1.6 2.4 8.0 3.0
+GRADE_STRAPS_M9 = 1.6 2.4 8.0 2.276
+GRADE_TOP_ENV = RESULTS=$(GRADE_TOP) SDC=constraints/prc_top.sdc $(GRADE_SETTINGS) DONT_USE="$(GRADE_TOP_DONT_USE)" \
+	SCAN_NOT_LAST=$(R11_TOP_SCAN_NOT_LAST) HOLD_MISSED_ONLY=1 STRAPS_M8="$(GRADE_STRAPS_M8)" STRAPS_M9="$(GRADE_STRAPS_M9)" BLOCK_LEFS=$(GRADE_PARTITION)/prc_partition.lef \
+	BLOCK_LATENCY=$(GRADE_PARTITION)/prc_partition_ss.latency \
+	BLOCK_LIBS_SS=$(GRADE_PARTITION)/prc_partition_ss.lib BLOCK_LIBS_TT=$(GRADE_PARTITION)/prc_partition_tt.lib \
+	BLOCK_LIBS_FF=$(GRADE_PARTITION)/prc_partition_ff.lib
+
+.PHONY: grade grade-partition grade-place grade-top-place
+grade: $(GRADE_TOP)/final.odb
+grade-partition: $(GRADE_PARTITION)/final.odb $(GRADE_PARTITION_VIEWS)
+grade-place: $(GRADE_PARTITION)/place.odb
+grade-top-place: $(GRADE_TOP)/place.odb
+
+# Synthesis at the grade's period with both thresholds
+define grade_synthesis
+	mkdir -p $(@D)/logs
+	CORE_PERIOD=$(GRADE_PERIOD) SYNTH_TOP=$(1) SYNTH_OUT=$(@D) SYNTH_SDC=constraints/$(1).sdc SYNTH_FILES="$(2)" \
+	SYNTH_LIBS="$(CELL_LIBS_SS) $(GRADE_SLVT_SS) $(MACRO_LIBS) $(3)" SYNTH_DONT_USE="$(GRADE_DONT_USE)" \
+	SYNTH_LEFS="$(TECH_LEF) $(GRADE_CELL_LEF) $(MACRO_LEFS) $(4)" SYNTH_WIRE_RC=$(KIT_WIRE_RC) $(5) \
+	$(SYNTHESIS) > $(@D)/logs/synth.log 2>&1 || (tail -20 $(@D)/logs/synth.log; exit 1)
+	@cat $(@D)/synth_results.txt
+endef
+
+ifeq ($(GRADE_NETLISTS),frozen)
+$(GRADE_PARTITION)/synth.v: $(PARTITION)/synth.v
+	mkdir -p $(@D)/logs
+	cp $< $@
+$(GRADE_TOP)/synth.v: $(TOP)/synth.v
+	mkdir -p $(@D)/logs
+	cp $< $@
+else
+$(GRADE_PARTITION)/synth.stamp: private STAGE_INPUTS = tools/synth.tcl constraints/prc_partition.sdc $(GRADE_PARTITION_FILES) \
+	$(KIT_VIEWS) $(ECO_KIT_VIEWS) $(GRADE_VIEWS)
+$(GRADE_PARTITION)/synth.stamp: private STAGE_SETTINGS = "$(GRADE_DONT_USE)" $(GRADE_PERIOD)
+$(GRADE_PARTITION)/synth.stamp: $(ECO_KIT_VIEWS)
+$(GRADE_PARTITION)/synth.v: $(GRADE_PARTITION)/synth.stamp
+	$(call grade_synthesis,prc_partition,$(GRADE_PARTITION_FILES))
+
+$(GRADE_TOP)/synth.stamp: private STAGE_INPUTS = tools/synth.tcl constraints/prc_top.sdc $(GRADE_TOP_FILES) \
+	$(KIT_VIEWS) $(ECO_KIT_VIEWS) $(GRADE_VIEWS) $(GRADE_PARTITION_VIEWS)
+$(GRADE_TOP)/synth.stamp: private STAGE_SETTINGS = "$(GRADE_DONT_USE)" $(GRADE_PERIOD)
+$(GRADE_TOP)/synth.stamp: $(GRADE_PARTITION_VIEWS)
+$(GRADE_TOP)/synth.v: $(GRADE_TOP)/synth.stamp
+	$(call grade_synthesis,prc_top,$(GRADE_TOP_FILES),$(GRADE_PARTITION)/prc_partition_ss.lib,\
+		$(GRADE_PARTITION)/prc_partition.lef,SYNTH_BLACKBOXES=prc_partition)
+endif
+
+$(GRADE_PARTITION)/floorplan.stamp $(GRADE_TOP)/floorplan.stamp: $(ECO_KIT_VIEWS)
+
+# Partition
+$(GRADE_PARTITION)/floorplan.stamp: private STAGE_INPUTS = $(GRADE_PARTITION)/synth.v constraints/prc_partition.sdc \
+	$(GRADE_INPUTS) flow/partition_floorplan.tcl flow/scan_swap.tcl
+$(GRADE_PARTITION)/floorplan.stamp: private STAGE_SETTINGS = "$(GRADE_CORE_SIZE)" $(GRADE_PERIOD)
+$(GRADE_PARTITION)/floorplan.stamp: $(GRADE_PARTITION)/synth.v
+$(GRADE_PARTITION)/floorplan.odb: $(GRADE_PARTITION)/floorplan.stamp
+	$(call layout_stage,partition_floorplan,$(GRADE_PARTITION_ENV))
+
+$(GRADE_PARTITION)/place.stamp: private STAGE_INPUTS = $(GRADE_PARTITION)/floorplan.odb constraints/prc_partition.sdc \
+	$(GRADE_INPUTS) flow/partition_place.tcl flow/scan_stitch.tcl
+$(GRADE_PARTITION)/place.stamp: private STAGE_SETTINGS = "$(GRADE_SETTINGS) $(GRADE_DONT_USE)"
+$(GRADE_PARTITION)/place.stamp: $(GRADE_PARTITION)/floorplan.odb
+$(GRADE_PARTITION)/place.odb: $(GRADE_PARTITION)/place.stamp
+	$(call layout_stage,partition_place,$(GRADE_PARTITION_ENV))
+	@grep -E "^(worst slack|tns)" $(@D)/logs/partition_place.log
+
+$(GRADE_PARTITION)/cts.stamp: private STAGE_INPUTS = $(GRADE_PARTITION)/place.odb constraints/prc_partition.sdc \
+	$(GRADE_INPUTS) flow/partition_cts.tcl flow/macro_clocks.tcl flow/scan_stitch.tcl
+$(GRADE_PARTITION)/cts.stamp: private STAGE_SETTINGS = "$(GRADE_SETTINGS) $(GRADE_DONT_USE)"
+$(GRADE_PARTITION)/cts.stamp: $(GRADE_PARTITION)/place.odb
+$(GRADE_PARTITION)/cts.odb: $(GRADE_PARTITION)/cts.stamp
+	$(call layout_stage,partition_cts,$(GRADE_PARTITION_ENV))
+	@grep -E "^(worst slack|tns)" $(@D)/logs/partition_cts.log
+
+$(GRADE_PARTITION)/route.stamp: private STAGE_INPUTS = $(GRADE_PARTITION)/cts.odb constraints/prc_partition.sdc \
+	$(GRADE_INPUTS) flow/partition_route.tcl flow/route_violations.tcl tools/hold_repair.tcl
+$(GRADE_PARTITION)/route.stamp: private STAGE_SETTINGS = "$(GRADE_SETTINGS) $(GRADE_DONT_USE)"
+$(GRADE_PARTITION)/route.stamp: $(GRADE_PARTITION)/cts.odb
+$(GRADE_PARTITION)/route.odb: $(GRADE_PARTITION)/route.stamp
+	$(call layout_stage,partition_route,$(GRADE_PARTITION_ENV))
+	@grep -E "^(worst slack)|Number of violations" $(@D)/logs/partition_route.log | tail -3
+
+$(GRADE_PARTITION)/repair.stamp: private STAGE_INPUTS = $(GRADE_PARTITION)/route.odb constraints/prc_partition.sdc \
+	$(GRADE_INPUTS) flow/route_violations.tcl eco/eco.tcl tools/hold_repair.tcl
+$(GRADE_PARTITION)/repair.stamp: private STAGE_SETTINGS = "$(GRADE_SETTINGS) $(GRADE_DONT_USE)" $(R11_PARTITION_SLEW_MARGIN)
+$(GRADE_PARTITION)/repair.stamp: $(GRADE_PARTITION)/route.odb
+$(GRADE_PARTITION)/repair/route.odb: $(GRADE_PARTITION)/repair.stamp
+	$(call eco_stage,$(GRADE_PARTITION_ENV) RESULTS=$(GRADE_PARTITION)/repair KIT_BANNED=$(KIT_BANNED) \
+		FROZEN_DB=$(GRADE_PARTITION)/route.odb ECO_TOP_LAYER=M5 SLEW_MARGIN=$(R11_PARTITION_SLEW_MARGIN))
+
+$(GRADE_PARTITION)/final.stamp: private STAGE_INPUTS = $(GRADE_PARTITION)/repair/route.odb constraints/prc_partition.sdc \
+	$(GRADE_INPUTS) flow/final.tcl
+$(GRADE_PARTITION)/final.stamp: private STAGE_SETTINGS = "$(GRADE_SETTINGS) $(GRADE_DONT_USE)"
+$(GRADE_PARTITION)/final.stamp: $(GRADE_PARTITION)/repair/route.odb
+$(GRADE_PARTITION)/final.odb $(GRADE_PARTITION)/final.def $(GRADE_PARTITION)/final.gds $(GRADE_PARTITION)/final.spef &: \
+		$(GRADE_PARTITION)/final.stamp
+	$(call layout_stage,final,$(GRADE_PARTITION_ENV) ROUTED_DB=$(GRADE_PARTITION)/repair/route.odb)
+	@grep -E "^(worst slack|tns)" $(@D)/logs/final.log
+
+$(GRADE_PARTITION)/abstract.stamp: private STAGE_INPUTS = $(GRADE_PARTITION)/final.odb $(GRADE_PARTITION)/final.spef \
+	constraints/prc_partition.sdc $(GRADE_INPUTS) flow/partition_abstract.tcl
+$(GRADE_PARTITION)/abstract.stamp: private STAGE_SETTINGS = "$(GRADE_SETTINGS) $(GRADE_DONT_USE)"
+$(GRADE_PARTITION)/abstract.stamp: $(GRADE_PARTITION)/final.odb
+$(GRADE_PARTITION_VIEWS) &: $(GRADE_PARTITION)/abstract.stamp
+	$(foreach corner,ss tt ff,$(GRADE_PARTITION_ENV) TIMING_VIEW=1 CORNERS=$(corner) $(LAYOUT) \
+		-log $(GRADE_PARTITION)/logs/abstract_$(corner).log flow/partition_abstract.tcl > /dev/null &&) true
+
+# Top, on the grade partition's views
+$(GRADE_TOP)/floorplan.stamp: private STAGE_INPUTS = $(GRADE_TOP)/synth.v constraints/prc_top.sdc $(GRADE_INPUTS) \
+	$(GRADE_PARTITION)/prc_partition.lef flow/top_floorplan.tcl flow/scan_swap.tcl
+$(GRADE_TOP)/floorplan.stamp: private STAGE_SETTINGS = "$(GRADE_SETTINGS) $(GRADE_TOP_DONT_USE) $(GRADE_STRAPS_M8) $(GRADE_STRAPS_M9)"
+$(GRADE_TOP)/floorplan.stamp: $(GRADE_TOP)/synth.v $(GRADE_PARTITION_VIEWS)
+$(GRADE_TOP)/floorplan.odb: $(GRADE_TOP)/floorplan.stamp
+	$(call layout_stage,top_floorplan,$(GRADE_TOP_ENV))
+
+$(GRADE_TOP)/place.stamp: private STAGE_INPUTS = $(GRADE_TOP)/floorplan.odb constraints/prc_top.sdc $(GRADE_INPUTS) \
+	$(GRADE_PARTITION_VIEWS) flow/top_place.tcl flow/scan_stitch.tcl
+$(GRADE_TOP)/place.stamp: private STAGE_SETTINGS = "$(GRADE_SETTINGS) $(GRADE_TOP_DONT_USE)"
+$(GRADE_TOP)/place.stamp: $(GRADE_TOP)/floorplan.odb
+$(GRADE_TOP)/place.odb: $(GRADE_TOP)/place.stamp
+	$(call layout_stage,top_place,$(GRADE_TOP_ENV))
+	@grep -E "^(worst slack|tns)" $(@D)/logs/top_place.log
+
+$(GRADE_TOP)/cts.stamp: private STAGE_INPUTS = $(GRADE_TOP)/place.odb constraints/prc_top.sdc $(GRADE_INPUTS) \
+	$(GRADE_PARTITION_VIEWS) flow/top_cts.tcl flow/macro_clocks.tcl flow/scan_stitch.tcl
+$(GRADE_TOP)/cts.stamp: private STAGE_SETTINGS = "$(GRADE_SETTINGS) $(GRADE_TOP_DONT_USE) $(R11_TOP_SCAN_NOT_LAST)"
+$(GRADE_TOP)/cts.stamp: $(GRADE_TOP)/place.odb
+$(GRADE_TOP)/cts.odb: $(GRADE_TOP)/cts.stamp
+	$(call layout_stage,top_cts,$(GRADE_TOP_ENV))
+	@grep -E "^(worst slack|tns)" $(@D)/logs/top_cts.log
+
+$(GRADE_TOP)/route.stamp: private STAGE_INPUTS = $(GRADE_TOP)/cts.odb constraints/prc_top.sdc $(GRADE_INPUTS) \
+	$(GRADE_PARTITION_VIEWS) flow/top_route.tcl flow/route_violations.tcl tools/hold_repair.tcl
+$(GRADE_TOP)/route.stamp: private STAGE_SETTINGS = "$(GRADE_SETTINGS) $(GRADE_TOP_DONT_USE)"
+$(GRADE_TOP)/route.stamp: $(GRADE_TOP)/cts.odb
+$(GRADE_TOP)/route.odb: $(GRADE_TOP)/route.stamp
+	$(call layout_stage,top_route,$(GRADE_TOP_ENV))
+	@grep -E "^(worst slack)|Number of violations" $(@D)/logs/top_route.log | tail -3
+
+$(GRADE_TOP)/repair.stamp: private STAGE_INPUTS = $(GRADE_TOP)/route.odb constraints/prc_top.sdc $(GRADE_INPUTS) \
+	$(GRADE_PARTITION_VIEWS) flow/route_violations.tcl eco/eco.tcl tools/hold_repair.tcl
+$(GRADE_TOP)/repair.stamp: private STAGE_SETTINGS = "$(GRADE_SETTINGS) $(GRADE_TOP_DONT_USE)" $(R11_TOP_HOLD_MARGIN)
+$(GRADE_TOP)/repair.stamp: $(GRADE_TOP)/route.odb
+$(GRADE_TOP)/repair/route.odb: $(GRADE_TOP)/repair.stamp
+	$(call eco_stage,$(GRADE_TOP_ENV) RESULTS=$(GRADE_TOP)/repair KIT_BANNED=$(KIT_BANNED) \
+		FROZEN_DB=$(GRADE_TOP)/route.odb ECO_TOP_LAYER=M7 HOLD_MARGIN=$(R11_TOP_HOLD_MARGIN) DESIGN_AFTER_HOLD=1)
+
+$(GRADE_TOP)/final.stamp: private STAGE_INPUTS = $(GRADE_TOP)/repair/route.odb $(GRADE_PARTITION)/final.gds \
+	constraints/prc_top.sdc $(GRADE_INPUTS) $(GRADE_PARTITION_VIEWS) flow/final.tcl
+$(GRADE_TOP)/final.stamp: private STAGE_SETTINGS = "$(GRADE_SETTINGS) $(GRADE_TOP_DONT_USE)"
+$(GRADE_TOP)/final.stamp: $(GRADE_TOP)/repair/route.odb
+$(GRADE_TOP)/final.odb $(GRADE_TOP)/final.def $(GRADE_TOP)/final.gds $(GRADE_TOP)/final.spef &: $(GRADE_TOP)/final.stamp
+	$(call layout_stage,final,$(GRADE_TOP_ENV) ROUTED_DB=$(GRADE_TOP)/repair/route.odb BLOCK_GDS=$(GRADE_PARTITION)/final.gds)
+	@grep -E "^(worst slack|tns)" $(@D)/logs/final.log
+
+# The grade top's supply feed points for sign-off
+signoff/prc_top_1ghz.bumps.toml: $(GRADE_TOP)/final.def flow/bumps.py
+	python3 flow/bumps.py $< $@
+
+# Worst setup path of each class at placement, for the grade's path record
+.PHONY: grade-paths
+grade-paths:
+	$(GRADE_PARTITION_ENV) LEVEL=prc_partition LAYOUT_DB=$(GRADE_PARTITION)/place.odb CORNERS=ss $(LAYOUT) \
+		-log $(GRADE_PARTITION)/logs/path_classes.log flow/path_classes.tcl > /dev/null
+	@grep -A30 "^path classes" $(GRADE_PARTITION)/logs/path_classes.log | grep -v "^PATHS"
+	@grep -q "^PATHS DONE" $(GRADE_PARTITION)/logs/path_classes.log
+	if [ -f $(GRADE_TOP)/place.odb ]; then \
+		$(GRADE_TOP_ENV) LEVEL=prc_top LAYOUT_DB=$(GRADE_TOP)/place.odb CORNERS=ss $(LAYOUT) \
+			-log $(GRADE_TOP)/logs/path_classes.log flow/path_classes.tcl > /dev/null && \
+		grep -A30 "^path classes" $(GRADE_TOP)/logs/path_classes.log; \
+	fi
