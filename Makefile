@@ -94,7 +94,7 @@ $(PARTITION)/cts.odb: $(PARTITION)/cts.stamp
 
 $(PARTITION)/route.stamp: $(PARTITION)/cts.odb
 $(PARTITION)/route.stamp: private STAGE_INPUTS = $(PARTITION)/cts.odb constraints/prc_partition.sdc $(KIT_VIEWS) \
-	flow/platform.tcl flow/read_constraints.tcl flow/partition_route.tcl flow/route_violations.tcl $(LAYOUT_HOOKS) tools/hold_repair.tcl
+	flow/platform.tcl flow/read_constraints.tcl flow/partition_route.tcl flow/fill_cells.tcl flow/route_violations.tcl $(LAYOUT_HOOKS) tools/hold_repair.tcl
 $(PARTITION)/route.odb: $(PARTITION)/route.stamp
 	$(call layout_stage,partition_route,$(PARTITION_ENV))
 	@grep -E "^(worst slack)|Number of violations" $(@D)/logs/partition_route.log | tail -3
@@ -157,7 +157,7 @@ $(TOP)/cts.odb: $(TOP)/cts.stamp
 
 $(TOP)/route.stamp: $(TOP)/cts.odb
 $(TOP)/route.stamp: private STAGE_INPUTS = $(TOP)/cts.odb constraints/prc_top.sdc $(KIT_VIEWS) $(PARTITION_VIEWS) \
-	flow/platform.tcl flow/read_constraints.tcl flow/top_route.tcl flow/route_violations.tcl $(LAYOUT_HOOKS) tools/hold_repair.tcl
+	flow/platform.tcl flow/read_constraints.tcl flow/top_route.tcl flow/fill_cells.tcl flow/route_violations.tcl $(LAYOUT_HOOKS) tools/hold_repair.tcl
 $(TOP)/route.odb: $(TOP)/route.stamp
 	$(call layout_stage,top_route,$(TOP_ENV))
 	@grep -E "^(worst slack)|Number of violations" $(@D)/logs/top_route.log | tail -3
@@ -292,12 +292,12 @@ check-reset-case: $(SIM)/cells.v $(CHECK_PARTITION)/final.odb $(CHECK_TOP)/final
 # Targets that sign-off does not measure, on the final databases: SLVT share per level, the top's floorplan
 # and the weight-set turnaround of every bench run that prints one
 TURNAROUND_RUNS = workload backpressure ahb reset_core reset_ahb reset_both sweep_copy_core sweep_copy_ahb malformed swap stall
-TURNAROUND_LOGS = $(foreach run,$(TURNAROUND_RUNS),build/bench-four-state/+test=$(run)$(COMMA)+seed=1.log)
+TURNAROUND_LOGS = $(foreach run,$(TURNAROUND_RUNS),$(BENCH_OUT)/+test=$(run)$(COMMA)+seed=1.log)
 check-targets: bench-four-state $(CHECK_PARTITION)/final.odb $(CHECK_TOP)/final.odb
 	python3 flow/check_slvt.py 25 $(CHECK_PARTITION)/final.v $(CHECK_TOP)/final.v
 	@BLOCK_LEFS=$(CHECK_PARTITION)/prc_partition.lef LAYOUT_DB=$(CHECK_TOP)/final.odb $(LAYOUT) flow/check_top_floorplan.tcl > $(CHECK_TOP)/logs/check_top_floorplan.log 2>&1; \
 	status=$$?; grep -E "^(channel|spine|CHECK|  )" $(CHECK_TOP)/logs/check_top_floorplan.log; exit $$status
-	python3 flow/check_turnaround.py 1.176 30 $(TURNAROUND_LOGS)
+	python3 flow/check_turnaround.py $(BENCH_PERIOD) 30 $(TURNAROUND_LOGS)
 
 # Each of these checks, and the utilization, channel, pin side and scan enable checks of the partition's
 # floorplan, seen to fail on its bad input from tests/cases

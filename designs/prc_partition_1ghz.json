@@ -60,18 +60,18 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload +seed=1",
-   "+test=backpressure +seed=1",
-   "+test=ahb +seed=1",
-   "+test=reset_core +seed=1",
-   "+test=reset_ahb +seed=1",
-   "+test=reset_both +seed=1",
-   "+test=sweep_tap +seed=1",
-   "+test=sweep_copy_core +seed=1",
-   "+test=sweep_copy_ahb +seed=1",
-   "+test=malformed +seed=1",
-   "+test=swap +seed=1",
-   "+test=stall +seed=1"
+   "+test=workload +seed=1 +period_ns=1.0",
+   "+test=backpressure +seed=1 +period_ns=1.0",
+   "+test=ahb +seed=1 +period_ns=1.0",
+   "+test=reset_core +seed=1 +period_ns=1.0",
+   "+test=reset_ahb +seed=1 +period_ns=1.0",
+   "+test=reset_both +seed=1 +period_ns=1.0",
+   "+test=sweep_tap +seed=1 +period_ns=1.0",
+   "+test=sweep_copy_core +seed=1 +period_ns=1.0",
+   "+test=sweep_copy_ahb +seed=1 +period_ns=1.0",
+   "+test=malformed +seed=1 +period_ns=1.0",
+   "+test=swap +seed=1 +period_ns=1.0",
+   "+test=stall +seed=1 +period_ns=1.0"
   ],
   "instance": "dut.u_partition0"
  },

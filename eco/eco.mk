@@ -32,7 +32,7 @@ eco-top: $(ECO_TOP)/final.odb
 # Partition: the ECO stage on the frozen database, the final stage and the views for the top's ECO
 $(ECO_PARTITION)/eco.stamp: $(PARTITION)/final.odb $(ECO_KIT_VIEWS)
 $(ECO_PARTITION)/eco.stamp: private STAGE_INPUTS = $(PARTITION)/final.odb constraints/prc_partition.sdc $(KIT_VIEWS) \
-	$(ECO_KIT_VIEWS) flow/platform.tcl flow/read_constraints.tcl flow/route_violations.tcl eco/eco.tcl \
+	$(ECO_KIT_VIEWS) flow/platform.tcl flow/read_constraints.tcl flow/route_violations.tcl eco/eco.tcl flow/fill_cells.tcl \
 	tools/hold_repair.tcl
 $(ECO_PARTITION)/route.odb: $(ECO_PARTITION)/eco.stamp
 	$(call eco_stage,$(ECO_PARTITION_ENV) FROZEN_DB=$(PARTITION)/final.odb ECO_TOP_LAYER=M5)
@@ -56,7 +56,7 @@ $(ECO_PARTITION_VIEWS) &: $(ECO_PARTITION)/abstract.stamp
 # Top: the ECO stage on the frozen database with the partition's ECO views, and the final stage
 $(ECO_TOP)/eco.stamp: $(TOP)/final.odb $(ECO_PARTITION_VIEWS)
 $(ECO_TOP)/eco.stamp: private STAGE_INPUTS = $(TOP)/final.odb constraints/prc_top.sdc $(KIT_VIEWS) $(ECO_KIT_VIEWS) \
-	$(ECO_PARTITION_VIEWS) flow/platform.tcl flow/read_constraints.tcl flow/route_violations.tcl eco/eco.tcl \
+	$(ECO_PARTITION_VIEWS) flow/platform.tcl flow/read_constraints.tcl flow/route_violations.tcl eco/eco.tcl flow/fill_cells.tcl \
 	tools/hold_repair.tcl
 $(ECO_TOP)/route.odb: $(ECO_TOP)/eco.stamp
 	$(call eco_stage,$(ECO_TOP_ENV) FROZEN_DB=$(TOP)/final.odb ECO_TOP_LAYER=M7)

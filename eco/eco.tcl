@@ -11,8 +11,7 @@ set block [ord::get_db_block]
 set results $env(RESULTS)
 
 # Frozen cells by name, without fill and decap, which are placed again after the repairs
-set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
-  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+source flow/fill_cells.tcl
 set frozen [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $fill_cells} {

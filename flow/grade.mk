@@ -124,7 +124,7 @@ $(GRADE_PARTITION)/cts.odb: $(GRADE_PARTITION)/cts.stamp
 	@grep -E "^(worst slack|tns)" $(@D)/logs/partition_cts.log
 
 $(GRADE_PARTITION)/route.stamp: private STAGE_INPUTS = $(GRADE_PARTITION)/cts.odb constraints/prc_partition.sdc \
-	$(GRADE_INPUTS) flow/partition_route.tcl flow/route_violations.tcl tools/hold_repair.tcl
+	$(GRADE_INPUTS) flow/partition_route.tcl flow/fill_cells.tcl flow/route_violations.tcl tools/hold_repair.tcl
 $(GRADE_PARTITION)/route.stamp: private STAGE_SETTINGS = "$(GRADE_SETTINGS) $(GRADE_DONT_USE)"
 $(GRADE_PARTITION)/route.stamp: $(GRADE_PARTITION)/cts.odb
 $(GRADE_PARTITION)/route.odb: $(GRADE_PARTITION)/route.stamp
@@ -132,7 +132,7 @@ $(GRADE_PARTITION)/route.odb: $(GRADE_PARTITION)/route.stamp
 	@grep -E "^(worst slack)|Number of violations" $(@D)/logs/partition_route.log | tail -3
 
 $(GRADE_PARTITION)/repair.stamp: private STAGE_INPUTS = $(GRADE_PARTITION)/route.odb constraints/prc_partition.sdc \
-	$(GRADE_INPUTS) flow/route_violations.tcl eco/eco.tcl tools/hold_repair.tcl
+	$(GRADE_INPUTS) flow/route_violations.tcl eco/eco.tcl flow/fill_cells.tcl tools/hold_repair.tcl
 $(GRADE_PARTITION)/repair.stamp: private STAGE_SETTINGS = "$(GRADE_SETTINGS) $(GRADE_DONT_USE)" $(R11_PARTITION_SLEW_MARGIN)
 $(GRADE_PARTITION)/repair.stamp: $(GRADE_PARTITION)/route.odb
 $(GRADE_PARTITION)/repair/route.odb: $(GRADE_PARTITION)/repair.stamp
@@ -181,7 +181,7 @@ $(GRADE_TOP)/cts.odb: $(GRADE_TOP)/cts.stamp
 	@grep -E "^(worst slack|tns)" $(@D)/logs/top_cts.log
 
 $(GRADE_TOP)/route.stamp: private STAGE_INPUTS = $(GRADE_TOP)/cts.odb constraints/prc_top.sdc $(GRADE_INPUTS) \
-	$(GRADE_PARTITION_VIEWS) flow/top_route.tcl flow/route_violations.tcl tools/hold_repair.tcl
+	$(GRADE_PARTITION_VIEWS) flow/top_route.tcl flow/fill_cells.tcl flow/route_violations.tcl tools/hold_repair.tcl
 $(GRADE_TOP)/route.stamp: private STAGE_SETTINGS = "$(GRADE_SETTINGS) $(GRADE_TOP_DONT_USE)"
 $(GRADE_TOP)/route.stamp: $(GRADE_TOP)/cts.odb
 $(GRADE_TOP)/route.odb: $(GRADE_TOP)/route.stamp
@@ -189,7 +189,7 @@ $(GRADE_TOP)/route.odb: $(GRADE_TOP)/route.stamp
 	@grep -E "^(worst slack)|Number of violations" $(@D)/logs/top_route.log | tail -3
 
 $(GRADE_TOP)/repair.stamp: private STAGE_INPUTS = $(GRADE_TOP)/route.odb constraints/prc_top.sdc $(GRADE_INPUTS) \
-	$(GRADE_PARTITION_VIEWS) flow/route_violations.tcl eco/eco.tcl tools/hold_repair.tcl
+	$(GRADE_PARTITION_VIEWS) flow/route_violations.tcl eco/eco.tcl flow/fill_cells.tcl tools/hold_repair.tcl
 $(GRADE_TOP)/repair.stamp: private STAGE_SETTINGS = "$(GRADE_SETTINGS) $(GRADE_TOP_DONT_USE)" $(R11_TOP_HOLD_MARGIN)
 $(GRADE_TOP)/repair.stamp: $(GRADE_TOP)/route.odb
 $(GRADE_TOP)/repair/route.odb: $(GRADE_TOP)/repair.stamp

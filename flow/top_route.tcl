@@ -28,8 +28,7 @@ report_worst_slack -min -digits 1
 write_db $env(RESULTS)/grt.odb
 
 # Every row filled before detailed routing, so that the router sees the decaps' metal
-set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
-  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+source flow/fill_cells.tcl
 filler_placement $fill_cells
 global_connect
 check_placement

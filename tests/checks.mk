@@ -1,8 +1,12 @@
 # Checks of the function: the model against double precision, the bench under both simulators and
 # sign-off's function checks at both levels
 
-BENCH_FILES = $(shell python3 -c "import json; d=json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
-BENCH_RUNS = $(shell python3 -c "import json; [print(r.replace(' ', ',')) for r in json.load(open('design.json'))['bench']['plusargs']]")
+# A speed grade runs the bench from its own design description, at its own period, into its own folder
+BENCH_DESIGN ?= design.json
+BENCH_PERIOD ?= 1.176
+BENCH_OUT ?= build/bench-four-state
+BENCH_FILES = $(shell python3 -c "import json; d=json.load(open('$(BENCH_DESIGN)')); print(' '.join(d['files'] + d['bench']['files']))")
+BENCH_RUNS = $(shell python3 -c "import json; [print(r.split(' +period_ns=')[0].replace(' ', ',')) for r in json.load(open('$(BENCH_DESIGN)'))['bench']['plusargs']]")
 SIM_MODELS = model/cells/ICGx1_ASAP7_75t_L.sv model/cells/AND2x2_ASAP7_75t_L.sv model/ram/fakeram7_256x256.sv model/ram/fakeram_256x128.sv model/ram/fakeram7_64x256.sv
 SIGNOFF_JOBS ?= 4
 
@@ -22,12 +26,12 @@ model-check:
 
 # Every bench run in the four-state simulator; each run's last line must be BENCH PASS
 bench-four-state:
-	mkdir -p build/bench-four-state
+	mkdir -p $(BENCH_OUT)
 	@status=0; for run in $(BENCH_RUNS); do \
 		args=$$(echo $$run | tr ',' ' '); \
-		$(SIMULATOR) -Itb $(SIM_MODELS) $(BENCH_FILES) --top prc_tb --seed 1 $$args +period_ns=1.176 \
-			> build/bench-four-state/$$run.log 2>&1; \
-		last=$$(tail -1 build/bench-four-state/$$run.log); \
+		$(SIMULATOR) -Itb $(SIM_MODELS) $(BENCH_FILES) --top prc_tb --seed 1 $$args +period_ns=$(BENCH_PERIOD) \
+			> $(BENCH_OUT)/$$run.log 2>&1; \
+		last=$$(tail -1 $(BENCH_OUT)/$$run.log); \
 		if [ "$$last" = "BENCH PASS" ]; then echo "PASS $$run"; else echo "FAIL $$run: $$last"; status=1; fi; \
 	done; exit $$status
 
