@@ -11,9 +11,11 @@ include eco/kit.mk
 BUILD = build/flow
 PARTITION = $(BUILD)/prc_partition
 TOP = $(BUILD)/prc_top
-# The level checks read the frozen build unless these name the ECO's
+# The level checks read the frozen build unless these name the ECO's; CHECK_KIT gives a build's own cell
+# views and core period
 CHECK_PARTITION ?= $(PARTITION)
 CHECK_TOP ?= $(TOP)
+CHECK_KIT ?=
 PARTITION_FILES ?= $(shell python3 flow/design_files.py designs/prc_partition.json)
 TOP_FILES ?= $(shell python3 flow/design_files.py design.json)
 PARTITION_VIEWS = $(PARTITION)/prc_partition.lef $(PARTITION)/prc_partition_ss.lib $(PARTITION)/prc_partition_tt.lib \
@@ -179,10 +181,10 @@ $(SIM)/cells.v: flow/sim_cells.py $(CELL_MODELS)
 	python3 flow/sim_cells.py $@ $(CELL_MODELS)
 
 $(CHECK_PARTITION)/chains.txt: $(CHECK_PARTITION)/final.odb flow/scan_chains.tcl
-	LAYOUT_DB=$< CHAINS_OUT=$@ $(LAYOUT) flow/scan_chains.tcl > $(CHECK_PARTITION)/logs/scan_chains.log 2>&1 \
+	$(CHECK_KIT) LAYOUT_DB=$< CHAINS_OUT=$@ $(LAYOUT) flow/scan_chains.tcl > $(CHECK_PARTITION)/logs/scan_chains.log 2>&1 \
 		|| (tail -5 $(CHECK_PARTITION)/logs/scan_chains.log; exit 1)
 $(CHECK_TOP)/chains.txt: $(CHECK_TOP)/final.odb $(CHECK_PARTITION)/chains.txt flow/scan_chains.tcl
-	LAYOUT_DB=$< CHAINS_OUT=$@ BLOCK_LEFS=$(CHECK_PARTITION)/prc_partition.lef BLOCK_CHAINS=$(CHECK_PARTITION)/chains.txt \
+	$(CHECK_KIT) LAYOUT_DB=$< CHAINS_OUT=$@ BLOCK_LEFS=$(CHECK_PARTITION)/prc_partition.lef BLOCK_CHAINS=$(CHECK_PARTITION)/chains.txt \
 		$(LAYOUT) flow/scan_chains.tcl > $(CHECK_TOP)/logs/scan_chains.log 2>&1 || (tail -5 $(CHECK_TOP)/logs/scan_chains.log; exit 1)
 
 # A run passes when it ends without an error and prints its last line
@@ -205,7 +207,7 @@ check-scan-case: $(SIM)/cells.v $(CHECK_PARTITION)/chains.txt
 
 # Clock latency and skew across the levels, at the slow and the fast corner, and the check seen to fail on a
 # top whose first partition is clocked late
-HIERARCHY_ENV = SDC=constraints/prc_top.sdc SIGNOFF_MODE=func PARTITION_NETLIST=$(CHECK_PARTITION)/final.v \
+HIERARCHY_ENV = $(CHECK_KIT) SDC=constraints/prc_top.sdc SIGNOFF_MODE=func PARTITION_NETLIST=$(CHECK_PARTITION)/final.v \
 	PARTITION_SPEF=$(CHECK_PARTITION)/final.spef TOP_SPEF=$(CHECK_TOP)/final.spef LEVEL_SKEW_LIMIT=30
 hierarchy-clocks: $(CHECK_PARTITION)/final.odb $(CHECK_TOP)/final.odb
 	$(foreach corner,ss ff,$(HIERARCHY_ENV) TOP_NETLIST=$(CHECK_TOP)/final.v CORNERS=$(corner) $(LAYOUT) flow/hierarchy_clocks.tcl \
@@ -220,7 +222,7 @@ check-clock-case: $(CHECK_PARTITION)/final.odb $(CHECK_TOP)/final.odb
 
 # Flat timing of both levels together, one session for each corner and mode, and the check seen to fail on
 # constraints whose core clock is 15% faster
-FLAT_ENV = TOP_NETLIST=$(CHECK_TOP)/final.v PARTITION_NETLIST=$(CHECK_PARTITION)/final.v TOP_SPEF=$(CHECK_TOP)/final.spef \
+FLAT_ENV = $(CHECK_KIT) TOP_NETLIST=$(CHECK_TOP)/final.v PARTITION_NETLIST=$(CHECK_PARTITION)/final.v TOP_SPEF=$(CHECK_TOP)/final.spef \
 	PARTITION_SPEF=$(CHECK_PARTITION)/final.spef
 flat-timing: $(CHECK_PARTITION)/final.odb $(CHECK_TOP)/final.odb
 	mkdir -p $(CHECK_TOP)/logs
@@ -245,7 +247,7 @@ boundary-timing:
 	@status=0; for corner in ss ff; do for mode in func shift; do \
 		log=$(CHECK_TOP)/logs/boundary_$${corner}_$$mode.log; \
 		upper=$$(echo $$corner | tr a-z A-Z); \
-		env TOP_NETLIST=$(CHECK_TOP)/final.v TOP_SPEF=$(CHECK_TOP)/final.spef SDC=constraints/prc_top.sdc \
+		env $(CHECK_KIT) TOP_NETLIST=$(CHECK_TOP)/final.v TOP_SPEF=$(CHECK_TOP)/final.spef SDC=constraints/prc_top.sdc \
 			BLOCK_LEFS=$(CHECK_PARTITION)/prc_partition.lef BLOCK_LIBS_$$upper=$(CHECK_PARTITION)/prc_partition_$$corner.lib \
 			CORNERS=$$corner SIGNOFF_MODE=$$mode PIN_SLACKS=$(CHECK_TOP)/logs/view_pins_$${corner}_$$mode.csv \
 			$(LAYOUT) flow/boundary_timing.tcl > $$log 2>&1 || status=1; \
@@ -295,7 +297,7 @@ TURNAROUND_RUNS = workload backpressure ahb reset_core reset_ahb reset_both swee
 TURNAROUND_LOGS = $(foreach run,$(TURNAROUND_RUNS),$(BENCH_OUT)/+test=$(run)$(COMMA)+seed=1.log)
 check-targets: bench-four-state $(CHECK_PARTITION)/final.odb $(CHECK_TOP)/final.odb
 	python3 flow/check_slvt.py 25 $(CHECK_PARTITION)/final.v $(CHECK_TOP)/final.v
-	@BLOCK_LEFS=$(CHECK_PARTITION)/prc_partition.lef LAYOUT_DB=$(CHECK_TOP)/final.odb $(LAYOUT) flow/check_top_floorplan.tcl > $(CHECK_TOP)/logs/check_top_floorplan.log 2>&1; \
+	@$(CHECK_KIT) BLOCK_LEFS=$(CHECK_PARTITION)/prc_partition.lef LAYOUT_DB=$(CHECK_TOP)/final.odb $(LAYOUT) flow/check_top_floorplan.tcl > $(CHECK_TOP)/logs/check_top_floorplan.log 2>&1; \
 	status=$$?; grep -E "^(channel|spine|CHECK|  )" $(CHECK_TOP)/logs/check_top_floorplan.log; exit $$status
 	python3 flow/check_turnaround.py $(BENCH_PERIOD) 30 $(TURNAROUND_LOGS)
 

@@ -220,3 +220,31 @@ grade-paths:
 			-log $(GRADE_TOP)/logs/path_classes.log flow/path_classes.tcl > /dev/null && \
 		grep -A30 "^path classes" $(GRADE_TOP)/logs/path_classes.log; \
 	fi
+
+# The level checks on the grade's build read its own cell views and core period
+ifeq ($(CHECK_GRADE),1)
+CHECK_KIT = $(GRADE_KIT)
+endif
+GRADE_CHECKS = CHECK_GRADE=1 CHECK_PARTITION=$(GRADE_PARTITION) CHECK_TOP=$(GRADE_TOP) \
+	IR_PARTITION_REPORT=$(SIGNOFF_OUT)/prc_partition_1ghz/report.json IR_TOP_REPORT=$(SIGNOFF_OUT)/prc_top_1ghz/report.json \
+	BENCH_DESIGN=designs/prc_top_1ghz.json BENCH_PERIOD=1.0 BENCH_OUT=build/bench-grade
+GRADE_LEVEL_CHECKS = scan-shift reset-state check-targets hierarchy-clocks flat-timing boundary-timing boundary-compare ir-budget
+
+# Sign-off of the grade: sign-off's whole run on each level (the partition first), then the project's own
+# checks on the grade's build
+.PHONY: signoff-grade grade-checks
+signoff-grade: $(GRADE_PARTITION)/final.odb $(GRADE_PARTITION_VIEWS) $(GRADE_TOP)/final.odb signoff/prc_top_1ghz.bumps.toml \
+		$(KIT_BANNED)
+	@status=0; \
+	for config in prc_partition_1ghz prc_top_1ghz; do \
+		signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory grade-checks || status=1; \
+	exit $$status
+grade-checks:
+	@status=0; \
+	for check in $(GRADE_LEVEL_CHECKS); do \
+		$(MAKE) --no-print-directory $$check $(GRADE_CHECKS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-banned ECO_NETLISTS="$(GRADE_PARTITION)/final.v $(GRADE_TOP)/final.v" || status=1; \
+	exit $$status
