@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-# LEF abstract of one macro against its reference: header, pins in order, port shapes and obstructions
+# LEF abstract of one macro against its reference: header, pins in order, port shapes and obstructions.
+# With --supply-listed, the shapes of the supply pins may differ and are listed by layer.
 import sys
 from decimal import Decimal, InvalidOperation
 
@@ -199,8 +200,23 @@ def compare_shapes(label, old, new, differences):
         differences.append(f"{label} repeats its shapes differently")
 
 
-def compare(reference, new):
+def supply_changes(name, old_ports, new_ports):
+    old_shapes = [shape for port in old_ports for shape in port]
+    new_shapes = [shape for port in new_ports for shape in port]
+    layers = sorted({shape.split()[0] for shape in old_shapes + new_shapes if shape.split()[0] not in ("VIA", "CLASS")})
+    lines = []
+    for layer in layers:
+        old_layer = [shape for shape in old_shapes if shape.split()[0] == layer]
+        new_layer = [shape for shape in new_shapes if shape.split()[0] == layer]
+        if old_layer != new_layer:
+            lines.append(f"supply pin {name} on {layer}: {len(old_layer)} shapes, now {len(new_layer)}, "
+                         f"{len([shape for shape in new_layer if shape not in old_layer])} of them new")
+    return lines
+
+
+def compare(reference, new, supply_listed=False):
     differences = []
+    supplies = []
     if reference["name"] != new["name"]:
         differences.append(f"macro name {reference['name']} is now {new['name']}")
     if reference["units"] != new["units"]:
@@ -238,6 +254,10 @@ def compare(reference, new):
                 differences.append(f"pin {name} {key} {old_pin[key]} is now {new_pin[key]}")
         if old_pin["other"] != new_pin["other"]:
             differences.append(f"pin {name} statements {old_pin['other']} are now {new_pin['other']}")
+        if supply_listed and old_pin["USE"] in ("POWER", "GROUND") and old_pin["USE"] == new_pin["USE"]:
+            shapes += sum(len(port) for port in old_pin["ports"])
+            supplies.extend(supply_changes(name, old_pin["ports"], new_pin["ports"]))
+            continue
         if len(old_pin["ports"]) != len(new_pin["ports"]):
             differences.append(f"pin {name} has {len(old_pin['ports'])} ports, now {len(new_pin['ports'])}")
         for index, (old_port, new_port) in enumerate(zip(old_pin["ports"], new_pin["ports"])):
@@ -246,15 +266,18 @@ def compare(reference, new):
 
     shapes += len(reference["obs"])
     compare_shapes("OBS", reference["obs"], new["obs"], differences)
-    return differences, shapes
+    return differences, shapes, supplies
 
 
 def main():
-    if len(sys.argv) != 3:
-        print("usage: compare_abstract.py REFERENCE.lef NEW.lef")
+    arguments = sys.argv[1:]
+    supply_listed = "--supply-listed" in arguments
+    arguments = [argument for argument in arguments if argument != "--supply-listed"]
+    if len(arguments) != 2:
+        print("usage: compare_abstract.py [--supply-listed] REFERENCE.lef NEW.lef")
         print("ABSTRACT FAIL: wrong arguments")
         return 1
-    reference_path, new_path = sys.argv[1:]
+    reference_path, new_path = arguments
     try:
         reference = read(reference_path)
         new = read(new_path)
@@ -262,11 +285,13 @@ def main():
         print(f"ABSTRACT FAIL: {error}")
         return 1
 
-    differences, shapes = compare(reference, new)
+    differences, shapes, supplies = compare(reference, new, supply_listed)
     obstructions = len(reference["obs"])
     print(f"abstract of {reference['name']}: {reference_path} against {new_path}")
     print(f"pins compared {len(reference['pins'])}, new {len(new['pins'])}")
     print(f"shapes compared {shapes}, {shapes - obstructions} in ports and {obstructions} in obstructions")
+    for text in supplies:
+        print(f"  {text}")
     for text in differences[:REPORTED]:
         print(f"  {text}")
     if len(differences) > REPORTED:
@@ -276,6 +301,10 @@ def main():
         print(f"ABSTRACT FAIL: {reference['name']}, {count} difference{'s' if count > 1 else ''}: "
               + "; ".join(differences[:3]))
         return 1
+    if supplies:
+        print(f"ABSTRACT PASS: {reference['name']}, {len(reference['pins'])} pins and the signal and obstruction shapes "
+              f"alike, {len(supplies)} supply layer{'s' if len(supplies) > 1 else ''} changed as listed")
+        return 0
     print(f"ABSTRACT PASS: {reference['name']}, {len(reference['pins'])} pins and {shapes} shapes alike")
     return 0
 

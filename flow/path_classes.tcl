@@ -60,8 +60,8 @@ proc objects {patterns} {
   }
   set found {}
   foreach pattern $patterns {
-    foreach cell [get_cells -quiet $pattern] {
-      lappend found $cell
+    foreach object [concat [get_cells -quiet $pattern] [get_ports -quiet $pattern]] {
+      lappend found $object
     }
   }
   if {![llength $found]} {
