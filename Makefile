@@ -270,6 +270,11 @@ check-boundary-case:
 	$(call expect_fault,python3 flow/compare_boundary.py 0.5 5 \
 		ff_func:hold:tests/cases/optimistic_view_pins.csv:tests/cases/optimistic_flat_pins.csv,optimistic_views,BOUNDARY COMPARE FAIL: 4 pins)
 
+# The completion of the partition's views is seen to fail on timing of which one point is 0.2 ps late
+check-view-case:
+	$(call expect_fault,python3 flow/complete_view.py complete tests/cases/thinned_view.lib tests/cases/perturbed_view_points.csv \
+		$(VIEW_TOLERANCE) $(VIEW_TRANSITION_MARGIN) $(CHECK_PARTITION)/cases/perturbed_view.lib,perturbed_view_points,COMPLETE VIEW FAIL: 30 points of the view differ)
+
 # The top's supply feed points: bumps over its M9 mesh, for sign-off's power.sources
 signoff/prc_top.bumps.toml: $(CHECK_TOP)/final.def flow/bumps.py
 	python3 flow/bumps.py $< $@

@@ -149,12 +149,12 @@ $(GRADE_PARTITION)/final.odb $(GRADE_PARTITION)/final.def $(GRADE_PARTITION)/fin
 	@grep -E "^(worst slack|tns)" $(@D)/logs/final.log
 
 $(GRADE_PARTITION)/abstract.stamp: private STAGE_INPUTS = $(GRADE_PARTITION)/final.odb $(GRADE_PARTITION)/final.spef \
-	constraints/prc_partition.sdc $(GRADE_INPUTS) flow/partition_abstract.tcl
-$(GRADE_PARTITION)/abstract.stamp: private STAGE_SETTINGS = "$(GRADE_SETTINGS) $(GRADE_DONT_USE)"
+	constraints/prc_partition.sdc $(GRADE_INPUTS) $(VIEW_SCRIPTS)
+$(GRADE_PARTITION)/abstract.stamp: private STAGE_SETTINGS = "$(GRADE_SETTINGS) $(GRADE_DONT_USE)" $(VIEW_TOLERANCE) \
+	$(VIEW_TRANSITION_MARGIN)
 $(GRADE_PARTITION)/abstract.stamp: $(GRADE_PARTITION)/final.odb
 $(GRADE_PARTITION_VIEWS) &: $(GRADE_PARTITION)/abstract.stamp
-	$(foreach corner,ss tt ff,$(GRADE_PARTITION_ENV) TIMING_VIEW=1 CORNERS=$(corner) $(LAYOUT) \
-		-log $(GRADE_PARTITION)/logs/abstract_$(corner).log flow/partition_abstract.tcl > /dev/null &&) true
+	$(call partition_views,$(GRADE_PARTITION),$(GRADE_PARTITION_ENV))
 
 # Top, on the grade partition's views
 $(GRADE_TOP)/floorplan.stamp: private STAGE_INPUTS = $(GRADE_TOP)/synth.v constraints/prc_top.sdc $(GRADE_INPUTS) \

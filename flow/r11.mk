@@ -106,12 +106,29 @@ $(R11_PARTITION)/final.odb $(R11_PARTITION)/final.def $(R11_PARTITION)/final.gds
 	$(call layout_stage,final,$(R11_PARTITION_ENV) ROUTED_DB=$(R11_PARTITION)/repair/route.odb)
 	@grep -E "^(worst slack|tns)" $(@D)/logs/final.log
 
+# The views of each corner, their clock-to-output tables completed on the full axes (flow/complete_view.py)
+VIEW_TOLERANCE = 0.05
+VIEW_TRANSITION_MARGIN = 0.10
+VIEW_SCRIPTS = flow/partition_abstract.tcl flow/view_points.tcl flow/complete_view.py
+define partition_views
+	$(foreach corner,ss tt ff,$(2) TIMING_VIEW=1 CORNERS=$(corner) $(LAYOUT) \
+		-log $(1)/logs/abstract_$(corner).log flow/partition_abstract.tcl > /dev/null && \
+	mv $(1)/prc_partition_$(corner).lib $(1)/prc_partition_$(corner)_written.lib && \
+	python3 flow/complete_view.py axes $(1)/prc_partition_$(corner)_written.lib $(1)/view_axes_$(corner).csv && \
+	$(2) TIMING_VIEW=1 CORNERS=$(corner) VIEW_AXES=$(1)/view_axes_$(corner).csv VIEW_POINTS=$(1)/view_points_$(corner).csv \
+		$(LAYOUT) -log $(1)/logs/view_points_$(corner).log flow/view_points.tcl > /dev/null && \
+	grep -q "^VIEW POINTS DONE" $(1)/logs/view_points_$(corner).log && \
+	python3 flow/complete_view.py complete $(1)/prc_partition_$(corner)_written.lib $(1)/view_points_$(corner).csv \
+		$(VIEW_TOLERANCE) $(VIEW_TRANSITION_MARGIN) $(1)/prc_partition_$(corner).lib > $(1)/logs/complete_view_$(corner).log && \
+	tail -1 $(1)/logs/complete_view_$(corner).log &&) true
+endef
+
 $(R11_PARTITION)/abstract.stamp: private STAGE_INPUTS = $(R11_PARTITION)/final.odb $(R11_PARTITION)/final.spef \
-	constraints/prc_partition.sdc $(R11_INPUTS) flow/partition_abstract.tcl
+	constraints/prc_partition.sdc $(R11_INPUTS) $(VIEW_SCRIPTS)
+$(R11_PARTITION)/abstract.stamp: private STAGE_SETTINGS = $(VIEW_TOLERANCE) $(VIEW_TRANSITION_MARGIN)
 $(R11_PARTITION)/abstract.stamp: $(R11_PARTITION)/final.odb
 $(R11_PARTITION_VIEWS) &: $(R11_PARTITION)/abstract.stamp
-	$(foreach corner,ss tt ff,$(R11_PARTITION_ENV) TIMING_VIEW=1 CORNERS=$(corner) $(LAYOUT) \
-		-log $(R11_PARTITION)/logs/abstract_$(corner).log flow/partition_abstract.tcl > /dev/null &&) true
+	$(call partition_views,$(R11_PARTITION),$(R11_PARTITION_ENV))
 
 # Top, on the partition's 1.1 views
 $(R11_TOP)/floorplan.stamp: private STAGE_INPUTS = $(R11_TOP)/synth.v constraints/prc_top.sdc $(R11_INPUTS) \
