@@ -603,6 +603,65 @@ Each change of the flow acts at a cause that the 1.0 layouts show.
 1.1 stays LVT throughout. Standard-cell leakage at TT is under 1% of the standard-cell power, so a higher
 threshold voltage would cost delay for no gain at the corner where power is judged.
 
+1 GHz speed grade
+-----------------
+
+The grade runs the core clock at 1.000 ns at SS, on the updated kit, in the outline, signal pins, macro
+placement and bumps of the 850 MHz grade, so that a chip takes either without a change to its floorplan.
+The 850 MHz grade stays the shipping database. The constraints are the same files read with a core period
+of 1000 ps (``CORE_PERIOD``), so every bound that follows the period follows it: the partition ports have
+500 ps each way, the test ports 30% of the shift period, and the crossings the bounds of the table in
+Crossings. The sounding, weight and AHB budgets stay at 590 ps, 470 ps and 1.8 ns.
+
+Both levels are synthesized again from the frozen RTL at 1.000 ns with the allowed SLVT cells beside LVT.
+Placed at the grade's period, every class of path closes with at least 63 ps in the partition and 91 ps at
+the top (runs/grade-1), so the grade needs no RTL change. The grade's cycle counts are those of the
+850 MHz grade, and only the times change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 850 MHz
+     - 1 GHz
+   * - beamformer read-out window (14,000 cycles)
+     - 16.5 us
+     - 14.0 us
+   * - workload turnaround, measured by the bench
+     - 9,287 cycles, 10.92 us
+     - 9,280 cycles, 9.28 us (goal 10,374 cycles)
+   * - turnaround bound of the specification
+     - 25,500 cycles, 30 us
+     - 25,500 cycles, 25.5 us, within 30 us
+
+The turnaround's cycle count moves by 7 cycles, because the configuration copy crosses from ``hclk``,
+which stays at 4 ns.
+
+The plan, from the path record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - from the record
+     - grade
+   * - RTL
+     - every class closes at placement
+     - unchanged; the grade's design descriptions name the same files
+   * - cells
+     - the repairs swap 5,100 partition cells to SLVT, 8.8% of them
+     - SLVT allowed in synthesis and every repair, LVT first so that flops and clock buffers stay LVT;
+       the kit's banned cells stay out
+   * - floorplan
+     - unchanged
+     - the 850 MHz partition core (106.056 x 159.300 um) is kept, not derived from the new cell area
+   * - crosstalk
+     - with each coupling capacitance counted twice at SS, the operand pre-select misses by 107 ps
+     - the repairs on each routed level read the extraction at a Miller factor of 2 at SS and 0 at FF
+   * - power grid
+     - 1.1's top drop scaled to 1 GHz reaches 2.56% on VSS, whose bumps meet one M9 strap each
+     - M8 and M9 straps at an 8 um pitch, so that every 16 um pad meets two straps of its net
+
 Accuracy
 --------
 

@@ -48,11 +48,18 @@ foreach inst [$block getInsts] {
 }
 puts "banned instances swapped: $swapped"
 
-# Timing at the updated RC, extracted from the frozen wires
+# Timing at the updated RC, extracted from the frozen wires. COUPLING_FACTORS (corner and factor pairs)
+# grounds the coupling capacitance at a Miller factor for each corner, so that the repairs see the crosstalk
+# bound: 2 at SS for setup, as if every neighbour switched against the net, and 0 at FF for hold.
 extract_parasitics -ext_model_file $env(RCX_RULES)
 write_spef $results/frozen.spef
+set coupling_factors [expr {[info exists env(COUPLING_FACTORS)] ? $env(COUPLING_FACTORS) : {}}]
 foreach corner $corners {
-  read_spef -corner $corner $results/frozen.spef
+  if {[dict exists $coupling_factors $corner]} {
+    read_spef -corner $corner -coupling_reduction_factor [dict get $coupling_factors $corner] $results/frozen.spef
+  } else {
+    read_spef -corner $corner $results/frozen.spef
+  }
 }
 proc report_state {stage} {
   set worst [dict create setup 1e9 hold 1e9]

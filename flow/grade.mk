@@ -44,6 +44,9 @@ GRADE_SETTINGS = $(GRADE_KIT) WIRE_RC=$(KIT_WIRE_RC) RCX_RULES=$(KIT_RCX_RULES) 
 GRADE_INPUTS = $(KIT_VIEWS) $(ECO_KIT_VIEWS) $(GRADE_VIEWS) $(GRADE_HOOKS) $(LAYOUT_HOOKS) flow/platform.tcl \
 	flow/read_constraints.tcl
 
+# The repairs on the routed database of each level see the crosstalk bound of crosstalk-timing
+GRADE_COUPLING = ss 2 ff 0
+
 GRADE_PARTITION_ENV = RESULTS=$(GRADE_PARTITION) SDC=constraints/prc_partition.sdc $(GRADE_SETTINGS) \
 	DONT_USE="$(GRADE_DONT_USE)" CORE_SIZE="$(GRADE_CORE_SIZE)"
 GRADE_TOP_DONT_USE = $(GRADE_DONT_USE) HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
@@ -133,11 +136,13 @@ $(GRADE_PARTITION)/route.odb: $(GRADE_PARTITION)/route.stamp
 
 $(GRADE_PARTITION)/repair.stamp: private STAGE_INPUTS = $(GRADE_PARTITION)/route.odb constraints/prc_partition.sdc \
 	$(GRADE_INPUTS) flow/route_violations.tcl eco/eco.tcl flow/fill_cells.tcl tools/hold_repair.tcl
-$(GRADE_PARTITION)/repair.stamp: private STAGE_SETTINGS = "$(GRADE_SETTINGS) $(GRADE_DONT_USE)" $(R11_PARTITION_SLEW_MARGIN)
+$(GRADE_PARTITION)/repair.stamp: private STAGE_SETTINGS = "$(GRADE_SETTINGS) $(GRADE_DONT_USE)" $(R11_PARTITION_SLEW_MARGIN) \
+	"$(GRADE_COUPLING)"
 $(GRADE_PARTITION)/repair.stamp: $(GRADE_PARTITION)/route.odb
 $(GRADE_PARTITION)/repair/route.odb: $(GRADE_PARTITION)/repair.stamp
 	$(call eco_stage,$(GRADE_PARTITION_ENV) RESULTS=$(GRADE_PARTITION)/repair KIT_BANNED=$(KIT_BANNED) \
-		FROZEN_DB=$(GRADE_PARTITION)/route.odb ECO_TOP_LAYER=M5 SLEW_MARGIN=$(R11_PARTITION_SLEW_MARGIN))
+		FROZEN_DB=$(GRADE_PARTITION)/route.odb ECO_TOP_LAYER=M5 SLEW_MARGIN=$(R11_PARTITION_SLEW_MARGIN) \
+		COUPLING_FACTORS="$(GRADE_COUPLING)")
 
 $(GRADE_PARTITION)/final.stamp: private STAGE_INPUTS = $(GRADE_PARTITION)/repair/route.odb constraints/prc_partition.sdc \
 	$(GRADE_INPUTS) flow/final.tcl
@@ -190,11 +195,13 @@ $(GRADE_TOP)/route.odb: $(GRADE_TOP)/route.stamp
 
 $(GRADE_TOP)/repair.stamp: private STAGE_INPUTS = $(GRADE_TOP)/route.odb constraints/prc_top.sdc $(GRADE_INPUTS) \
 	$(GRADE_PARTITION_VIEWS) flow/route_violations.tcl eco/eco.tcl flow/fill_cells.tcl tools/hold_repair.tcl
-$(GRADE_TOP)/repair.stamp: private STAGE_SETTINGS = "$(GRADE_SETTINGS) $(GRADE_TOP_DONT_USE)" $(R11_TOP_HOLD_MARGIN)
+$(GRADE_TOP)/repair.stamp: private STAGE_SETTINGS = "$(GRADE_SETTINGS) $(GRADE_TOP_DONT_USE)" $(R11_TOP_HOLD_MARGIN) \
+	"$(GRADE_COUPLING)"
 $(GRADE_TOP)/repair.stamp: $(GRADE_TOP)/route.odb
 $(GRADE_TOP)/repair/route.odb: $(GRADE_TOP)/repair.stamp
 	$(call eco_stage,$(GRADE_TOP_ENV) RESULTS=$(GRADE_TOP)/repair KIT_BANNED=$(KIT_BANNED) \
-		FROZEN_DB=$(GRADE_TOP)/route.odb ECO_TOP_LAYER=M7 HOLD_MARGIN=$(R11_TOP_HOLD_MARGIN) DESIGN_AFTER_HOLD=1)
+		FROZEN_DB=$(GRADE_TOP)/route.odb ECO_TOP_LAYER=M7 HOLD_MARGIN=$(R11_TOP_HOLD_MARGIN) DESIGN_AFTER_HOLD=1 \
+		COUPLING_FACTORS="$(GRADE_COUPLING)")
 
 $(GRADE_TOP)/final.stamp: private STAGE_INPUTS = $(GRADE_TOP)/repair/route.odb $(GRADE_PARTITION)/final.gds \
 	constraints/prc_top.sdc $(GRADE_INPUTS) $(GRADE_PARTITION_VIEWS) flow/final.tcl
@@ -228,7 +235,8 @@ endif
 GRADE_CHECKS = CHECK_GRADE=1 CHECK_PARTITION=$(GRADE_PARTITION) CHECK_TOP=$(GRADE_TOP) \
 	IR_PARTITION_REPORT=$(SIGNOFF_OUT)/prc_partition_1ghz/report.json IR_TOP_REPORT=$(SIGNOFF_OUT)/prc_top_1ghz/report.json \
 	BENCH_DESIGN=designs/prc_top_1ghz.json BENCH_PERIOD=1.0 BENCH_OUT=build/bench-grade
-GRADE_LEVEL_CHECKS = scan-shift reset-state check-targets hierarchy-clocks flat-timing boundary-timing boundary-compare ir-budget
+GRADE_LEVEL_CHECKS = scan-shift reset-state check-targets hierarchy-clocks flat-timing boundary-timing boundary-compare \
+	crosstalk-timing check-crosstalk-case ir-budget
 
 # Sign-off of the grade: sign-off's whole run on each level (the partition first), then the project's own
 # checks on the grade's build
