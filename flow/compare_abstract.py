@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
 # LEF abstract of one macro against its reference: header, pins in order, port shapes and obstructions.
-# With --supply-listed, the shapes of the supply pins may differ and are listed by layer.
+# With --supply-listed, the shapes of the supply pins and the obstructions on layers that carry no wires
+# (implants) may differ, and are listed by layer.
+import re
 import sys
 from decimal import Decimal, InvalidOperation
 
 SHAPES = ("RECT", "POLYGON", "PATH", "VIA")
+WIRING = re.compile(r"^(M\d+|V\d+|Pad) ")
 REPORTED = 10
 
 
@@ -265,7 +268,16 @@ def compare(reference, new, supply_listed=False):
             compare_shapes(f"pin {name} port {index + 1}", old_port, new_port, differences)
 
     shapes += len(reference["obs"])
-    compare_shapes("OBS", reference["obs"], new["obs"], differences)
+    old_obs, new_obs = reference["obs"], new["obs"]
+    if supply_listed:
+        old_obs = [shape for shape in reference["obs"] if WIRING.match(shape)]
+        new_obs = [shape for shape in new["obs"] if WIRING.match(shape)]
+        for layer in sorted({shape.split()[0] for shape in reference["obs"] + new["obs"] if not WIRING.match(shape)}):
+            old_layer = [shape for shape in reference["obs"] if shape.split()[0] == layer]
+            new_layer = [shape for shape in new["obs"] if shape.split()[0] == layer]
+            if old_layer != new_layer:
+                supplies.append(f"obstruction on {layer}, which carries no wires: {len(old_layer)} shapes, now {len(new_layer)}")
+    compare_shapes("OBS", old_obs, new_obs, differences)
     return differences, shapes, supplies
 
 
@@ -302,8 +314,8 @@ def main():
               + "; ".join(differences[:3]))
         return 1
     if supplies:
-        print(f"ABSTRACT PASS: {reference['name']}, {len(reference['pins'])} pins and the signal and obstruction shapes "
-              f"alike, {len(supplies)} supply layer{'s' if len(supplies) > 1 else ''} changed as listed")
+        print(f"ABSTRACT PASS: {reference['name']}, {len(reference['pins'])} pins and the signal and wiring obstruction "
+              f"shapes alike, {len(supplies)} supply or implant layer{'s' if len(supplies) > 1 else ''} changed as listed")
         return 0
     print(f"ABSTRACT PASS: {reference['name']}, {len(reference['pins'])} pins and {shapes} shapes alike")
     return 0

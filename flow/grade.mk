@@ -256,3 +256,30 @@ grade-checks:
 	done; \
 	$(MAKE) --no-print-directory check-banned ECO_NETLISTS="$(GRADE_PARTITION)/final.v $(GRADE_TOP)/final.v" || status=1; \
 	exit $$status
+
+# The grade's hand-off views, their comparison with flat timing and its case, into build/handoff-1ghz and
+# build/handoff-compare-1ghz
+HANDOFF_GRADE = HANDOFF_TOP='$$(GRADE_TOP)' HANDOFF_PARTITION='$$(GRADE_PARTITION)' HANDOFF_TOP_ENV='$$(GRADE_TOP_ENV)' \
+	HANDOFF_PARTITION_ENV='$$(GRADE_PARTITION_ENV)' HANDOFF_KIT='$$(GRADE_KIT) WIRE_RC=$$(KIT_WIRE_RC) RCX_RULES=$$(KIT_RCX_RULES)' \
+	HANDOFF_SIGNOFF_RUNS='prc_partition_1ghz prc_top_1ghz' \
+	HANDOFF_NETLISTS='$$(GRADE_PARTITION)/final.v:prc_partition.v $$(GRADE_TOP)/final.v:prc_top.v' \
+	HANDOFF=build/handoff-1ghz HANDOFF_COMPARE=build/handoff-compare-1ghz
+.PHONY: handoff-1ghz handoff-compare-1ghz check-handoff-case-1ghz check-abstracts-1ghz
+handoff-1ghz handoff-compare-1ghz check-handoff-case-1ghz:
+	$(MAKE) --no-print-directory $(@:-1ghz=) $(HANDOFF_GRADE)
+
+# Both abstracts of the grade against 1.1's: signal pins and obstructions equal, supply shape changes listed
+check-abstracts-1ghz:
+	@status=0; \
+	python3 flow/compare_abstract.py --supply-listed $(R11_PARTITION)/prc_partition.lef $(GRADE_PARTITION)/prc_partition.lef \
+		|| status=1; \
+	python3 flow/compare_abstract.py --supply-listed $(HANDOFF)/prc_top.lef build/handoff-1ghz/prc_top.lef || status=1; \
+	exit $$status
+
+# The listing comparison is seen to fail on a partition abstract whose wr_valid pin is one track higher
+.PHONY: check-abstract-case-1ghz
+check-abstract-case-1ghz:
+	mkdir -p $(ABSTRACT_CASES)
+	python3 tests/cases/moved_pin.py $(GRADE_PARTITION)/prc_partition.lef $(ABSTRACT_CASES)/moved_pin_1ghz.lef wr_valid 0.048
+	$(call expect_case_fault,python3 flow/compare_abstract.py --supply-listed $(R11_PARTITION)/prc_partition.lef \
+		$(ABSTRACT_CASES)/moved_pin_1ghz.lef,moved_pin_1ghz,ABSTRACT FAIL: prc_partition$(COMMA) 1 difference: pin wr_valid port 1 shape M4,$(ABSTRACT_CASES))
