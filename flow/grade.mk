@@ -283,3 +283,24 @@ check-abstract-case-1ghz:
 	python3 tests/cases/moved_pin.py $(GRADE_PARTITION)/prc_partition.lef $(ABSTRACT_CASES)/moved_pin_1ghz.lef wr_valid 0.048
 	$(call expect_case_fault,python3 flow/compare_abstract.py --supply-listed $(R11_PARTITION)/prc_partition.lef \
 		$(ABSTRACT_CASES)/moved_pin_1ghz.lef,moved_pin_1ghz,ABSTRACT FAIL: prc_partition$(COMMA) 1 difference: pin wr_valid port 1 shape M4,$(ABSTRACT_CASES))
+
+# Standard-cell power of each grade level by class against the 850 MHz grade's, as energy per core cycle,
+# from the sign-off runs of both; classes over 10% are listed for their causes
+.PHONY: energy-1ghz check-energy-case
+energy-1ghz:
+	@mkdir -p $(POWER_CLASSES)
+	@status=0; \
+	for level in prc_partition prc_top; do \
+		python3 flow/power_classes.py $${level}_1ghz $(SIGNOFF_OUT)/$${level}_1ghz/power/instances.tsv \
+			--classes $(POWER_CLASSES)/$${level}_1ghz.csv > $(POWER_CLASSES)/$${level}_1ghz.log 2>&1 || status=1; \
+		python3 flow/power_classes.py $${level}_r11 $(SIGNOFF_OUT)/$${level}_r11/power/instances.tsv \
+			--classes $(POWER_CLASSES)/$${level}_r11.csv > $(POWER_CLASSES)/$${level}_r11.log 2>&1 || status=1; \
+		python3 flow/energy_per_cycle.py 10 $(POWER_CLASSES)/$${level}_r11.log:1.176 \
+			$(POWER_CLASSES)/$${level}_1ghz.log:1.0 || status=1; \
+	done; \
+	exit $$status
+
+# The comparison is seen to fail on a class table with a line it cannot read
+check-energy-case:
+	$(call expect_case_fault,python3 flow/energy_per_cycle.py 10 tests/cases/power_classes_torn.log:1.176 \
+		tests/cases/power_classes_torn.log:1.0,energy_torn,ENERGY FAIL: tests/cases/power_classes_torn.log: unparsed line,$(POWER_CLASSES)/cases)
