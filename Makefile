@@ -33,7 +33,7 @@ include flow/grade.mk
 include flow/handoff.mk
 include flow/abstracts.mk
 
-.PHONY: synth floorplan place cts route final top-synth top-floorplan top-place top-cts top-route top-final scan-shift check-scan-case reset-state check-reset-case check-targets check-target-cases hierarchy-clocks check-clock-case boundary-timing boundary-compare check-boundary-case flat-timing check-flat-case ir-budget check-ir-case signoff signoff-1.0 release-1.0-layouts check-place check-floorplan check-cases equivalence early \
+.PHONY: synth floorplan place cts route final top-synth top-floorplan top-place top-cts top-route top-final scan-shift check-scan-case reset-state check-reset-case check-targets check-target-cases hierarchy-clocks check-clock-case boundary-timing boundary-compare check-boundary-case flat-timing check-flat-case ir-budget check-ir-case signoff signoff-1.0 release-1.0-layouts release-1.1-partition check-place check-floorplan check-cases equivalence early \
 	congestion pictures final-pictures ci-flow FORCE
 synth: $(PARTITION)/synth.v
 floorplan: $(PARTITION)/floorplan.odb
@@ -240,6 +240,34 @@ check-flat-case: $(CHECK_PARTITION)/final.odb $(CHECK_TOP)/final.odb
 	$(call expect_fault,$(FLAT_ENV) SDC=tests/cases/fast_clock.sdc CORNERS=ss SIGNOFF_MODE=func $(LAYOUT) \
 		flow/flat_timing.tcl,fast_clock,FLAT FAIL ss func: setup -)
 
+# Flat timing with the coupling capacitance of the extraction grounded at a Miller factor: 2 for setup at
+# SS and 0 for hold at FF. Sign-off times no coupling, so this bounds it.
+crosstalk-timing: $(CHECK_PARTITION)/final.odb $(CHECK_TOP)/final.odb
+	mkdir -p $(CHECK_TOP)/logs
+	@status=0; for corner in ss ff; do for mode in func shift; do \
+		log=$(CHECK_TOP)/logs/crosstalk_$${corner}_$$mode.log; \
+		$(FLAT_ENV) SDC=constraints/prc_top.sdc CORNERS=$$corner SIGNOFF_MODE=$$mode \
+			PATH_NETS=$(CHECK_TOP)/logs/crosstalk_path_$${corner}_$$mode.txt $(LAYOUT) flow/crosstalk_timing.tcl \
+			> $$log 2>&1 || status=1; \
+		grep -A4 "^crosstalk timing at" $$log; \
+		grep "^CROSSTALK" $$log || (tail -5 $$log; echo "CROSSTALK FAIL $$corner $$mode: no verdict in $$log"); \
+		grep -q "^CROSSTALK PASS" $$log || status=1; \
+	done; done; exit $$status
+
+# The check is seen to fail at SS in func mode on the extraction with the coupling of the three most
+# coupled nets of its own worst path tripled
+CROSSTALK_CASE = $(CHECK_PARTITION)/cases/coupled_path
+check-crosstalk-case: $(CHECK_PARTITION)/final.odb $(CHECK_TOP)/final.odb
+	mkdir -p $(CHECK_PARTITION)/cases
+	rm -f $(CROSSTALK_CASE).nets
+	$(FLAT_ENV) SDC=constraints/prc_top.sdc CORNERS=ss SIGNOFF_MODE=func PATH_NETS=$(CROSSTALK_CASE).nets $(LAYOUT) \
+		flow/crosstalk_timing.tcl > $(CROSSTALK_CASE)_source.log 2>&1; \
+		test -s $(CROSSTALK_CASE).nets || (tail -5 $(CROSSTALK_CASE)_source.log; exit 1)
+	python3 tests/cases/coupled_path.py $(CROSSTALK_CASE).nets $(CHECK_TOP)/final.spef $(CHECK_PARTITION)/final.spef \
+		$(CROSSTALK_CASE) 3 3
+	$(call expect_fault,$(FLAT_ENV) TOP_SPEF=$(CROSSTALK_CASE)_top.spef PARTITION_SPEF=$(CROSSTALK_CASE)_partition.spef \
+		SDC=constraints/prc_top.sdc CORNERS=ss SIGNOFF_MODE=func $(LAYOUT) flow/crosstalk_timing.tcl,coupled_path,CROSSTALK FAIL ss func: setup -[1-9][0-9][0-9])
+
 # Timing across the partitions' ports from their views, as the top's sign-off reads them, for each corner
 # and mode; compared with flat timing in the run records. No prerequisites, so that it can read any build.
 boundary-timing:
@@ -388,9 +416,12 @@ signoff-1.0: $(PARTITION)/final.odb $(PARTITION_VIEWS) $(TOP)/final.odb signoff/
 	done; \
 	exit $$status
 
-# Final layouts of 1.0 rebuilt from this commit against those of its release run, byte for byte
+# Final layouts of 1.0 rebuilt from this commit against those of its release run, byte for byte, and the
+# partition of 1.1, which release 1.2 keeps
 release-1.0-layouts: $(PARTITION)/final.def $(TOP)/final.def $(ECO_PARTITION)/final.def $(ECO_TOP)/final.def
 	md5sum -c runs/release-1.0.md5
+release-1.1-partition: $(R11_PARTITION)/final.def
+	md5sum -c runs/release-1.1.md5
 
 # Checks on the placed partition: constraints, macros and supplies; floorplan and scan targets
 check-place check-floorplan: $(PARTITION)/place.odb
