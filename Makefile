@@ -372,29 +372,49 @@ check-ir-case:
 	mkdir -p $(CHECK_PARTITION)/cases
 	$(call expect_fault,python3 flow/ir_budget.py $(IR_CASES) 3,ir_over_budget,IR BUDGET FAIL)
 
-# Sign-off of the current release, 1.1, from a clean checkout: both levels laid out again on the updated kit
-# from the frozen netlists, sign-off's whole run on each (the partition before its top, since the top's
-# levels check reads its verdict), the project's own checks on that build with their bad inputs, both
+# Sign-off of release 1.2 from a clean checkout, in two parts that the README names, each of which runs
+# whole and fails on any failure. SIGNOFF_FLAGS=--release applies the release bars.
+# signoff-850: the 850 MHz grade, both levels laid out again on the updated kit from the frozen netlists
+# with the completed partition views, sign-off's whole run on each (the partition before its top, since the
+# top's levels check reads its verdict), the project's own checks on that build with their bad inputs, both
 # abstracts against 1.0's, the power of each level by class against the 1.0 ECO build's, the mutant proofs,
-# the hand-off views with their comparison against flat timing, and the unit benches. Every part runs; any
-# failure fails the target. SIGNOFF_FLAGS=--release applies the release bars.
+# the hand-off views with their comparison against flat timing, the unit benches, and 1.0's layouts and
+# 1.1's partition rebuilt byte for byte.
+# signoff-1ghz: the 1 GHz grade (flow/grade.mk), its sign-off and checks, its abstracts against 1.1's, its
+# energy per cycle against 1.1's and its hand-off views.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 R11_CHECKS = CHECK_PARTITION=$(R11_PARTITION) CHECK_TOP=$(R11_TOP) IR_PARTITION_REPORT=$(SIGNOFF_OUT)/prc_partition_r11/report.json \
 	IR_TOP_REPORT=$(SIGNOFF_OUT)/prc_top_r11/report.json
-signoff: $(R11_PARTITION)/final.odb $(R11_PARTITION_VIEWS) $(R11_TOP)/final.odb signoff/prc_top.bumps.toml $(KIT_BANNED)
+.PHONY: signoff-850 signoff-1ghz
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-850 || status=1; \
+	$(MAKE) --no-print-directory signoff-1ghz || status=1; \
+	exit $$status
+signoff-850: $(R11_PARTITION)/final.odb $(R11_PARTITION_VIEWS) $(R11_TOP)/final.odb signoff/prc_top.bumps.toml $(KIT_BANNED)
 	@status=0; \
 	for config in prc_partition_r11 prc_top_r11; do \
 		signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	for check in scan-shift check-scan-case reset-state check-reset-case check-targets check-target-cases hierarchy-clocks \
-		check-clock-case flat-timing check-flat-case boundary-timing boundary-compare check-boundary-case ir-budget check-ir-case; do \
+		check-clock-case flat-timing check-flat-case boundary-timing boundary-compare check-boundary-case check-view-case \
+		ir-budget check-ir-case; do \
 		$(MAKE) --no-print-directory $$check $(R11_CHECKS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-banned ECO_NETLISTS="$(R11_PARTITION)/final.v $(R11_TOP)/final.v" || status=1; \
-	for check in release-1.0-layouts check-eco-cases baseline-power power-classes check-power-case handoff handoff-compare check-handoff-case \
-		handoff-compare-1.0 check-abstracts check-abstract-case mutant-proofs check-proof-cases unit-benches check-unit-mutants partition-checks \
-		check-partition-mutants; do \
+	for check in release-1.0-layouts release-1.1-partition check-eco-cases baseline-power power-classes check-power-case handoff \
+		handoff-compare check-handoff-case handoff-compare-1.0 check-abstracts check-abstract-case mutant-proofs check-proof-cases \
+		unit-benches check-unit-mutants partition-checks check-partition-mutants; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+signoff-1ghz: $(GRADE_PARTITION)/final.odb $(GRADE_PARTITION_VIEWS) $(GRADE_TOP)/final.odb signoff/prc_top_1ghz.bumps.toml \
+		$(R11_TOP)/final.odb $(R11_PARTITION_VIEWS)
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-grade || status=1; \
+	for check in check-crosstalk-case check-energy-case handoff-compare check-abstracts-1ghz check-abstract-case-1ghz energy-1ghz \
+		handoff-1ghz handoff-compare-1ghz check-handoff-case-1ghz; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

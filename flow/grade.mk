@@ -268,12 +268,13 @@ HANDOFF_GRADE = HANDOFF_TOP='$$(GRADE_TOP)' HANDOFF_PARTITION='$$(GRADE_PARTITIO
 handoff-1ghz handoff-compare-1ghz check-handoff-case-1ghz:
 	$(MAKE) --no-print-directory $(@:-1ghz=) $(HANDOFF_GRADE)
 
-# Both abstracts of the grade against 1.1's: signal pins and obstructions equal, supply shape changes listed
+# Both abstracts of the grade against 1.1's (the top's from handoff-compare): signal pins and obstructions
+# equal, supply shape changes listed
 check-abstracts-1ghz:
 	@status=0; \
 	python3 flow/compare_abstract.py --supply-listed $(R11_PARTITION)/prc_partition.lef $(GRADE_PARTITION)/prc_partition.lef \
 		|| status=1; \
-	python3 flow/compare_abstract.py --supply-listed $(HANDOFF)/prc_top.lef build/handoff-1ghz/prc_top.lef || status=1; \
+	python3 flow/compare_abstract.py --supply-listed $(HANDOFF_COMPARE)/prc_top.lef build/handoff-1ghz/prc_top.lef || status=1; \
 	exit $$status
 
 # The listing comparison is seen to fail on a partition abstract whose wr_valid pin is one track higher
@@ -285,15 +286,20 @@ check-abstract-case-1ghz:
 		$(ABSTRACT_CASES)/moved_pin_1ghz.lef,moved_pin_1ghz,ABSTRACT FAIL: prc_partition$(COMMA) 1 difference: pin wr_valid port 1 shape M4,$(ABSTRACT_CASES))
 
 # Standard-cell power of each grade level by class against the 850 MHz grade's, as energy per core cycle,
-# from the sign-off runs of both; classes over 10% are listed for their causes
+# from the grade's sign-off runs and power runs of 1.1 of their own; classes over 10% are listed for their
+# causes
 .PHONY: energy-1ghz check-energy-case
-energy-1ghz:
+R11_POWER = build/signoff-power
+energy-1ghz: $(R11_TOP)/final.odb $(R11_PARTITION_VIEWS)
 	@mkdir -p $(POWER_CLASSES)
 	@status=0; \
+	for config in prc_partition_r11 prc_top_r11; do \
+		signoff run signoff/$$config.toml --only power -j $(SIGNOFF_JOBS) --out $(R11_POWER)/$$config > /dev/null || status=1; \
+	done; \
 	for level in prc_partition prc_top; do \
 		python3 flow/power_classes.py $${level}_1ghz $(SIGNOFF_OUT)/$${level}_1ghz/power/instances.tsv \
 			--classes $(POWER_CLASSES)/$${level}_1ghz.csv > $(POWER_CLASSES)/$${level}_1ghz.log 2>&1 || status=1; \
-		python3 flow/power_classes.py $${level}_r11 $(SIGNOFF_OUT)/$${level}_r11/power/instances.tsv \
+		python3 flow/power_classes.py $${level}_r11 $(R11_POWER)/$${level}_r11/power/instances.tsv \
 			--classes $(POWER_CLASSES)/$${level}_r11.csv > $(POWER_CLASSES)/$${level}_r11.log 2>&1 || status=1; \
 		python3 flow/energy_per_cycle.py 10 $(POWER_CLASSES)/$${level}_r11.log:1.176 \
 			$(POWER_CLASSES)/$${level}_1ghz.log:1.0 || status=1; \
