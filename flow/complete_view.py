@@ -274,9 +274,11 @@ class View:
         for pin, first in firsts.items():
             if len(first) != 1:
                 raise ViewError(f"{self.path}: the load axes of {pin} start at {sorted(first)}")
-            axes[pin] = [first.pop()] + sorted(loads)
-            if axes[pin][0] >= axes[pin][1]:
-                raise ViewError(f"{self.path}: the load axis of {pin} does not start below {axes[pin][1]}")
+            # The writer leaves out the grid's loads that lie below a pin's own capacitance
+            start = first.pop()
+            axes[pin] = [start] + [load for load in sorted(loads) if load > start]
+            if len(axes[pin]) < 2:
+                raise ViewError(f"{self.path}: the load axis of {pin} holds no load above its start {start}")
         return clock, sorted(slews), axes
 
     def check_tables_whole(self, slews):
@@ -313,7 +315,7 @@ def write_axes(view_path, axes_path):
         handle.write(f"clock_slews,{clock},,{' '.join(text_of(slew) for slew in sampled(slews))}\n")
         for pin, axis in sorted(loads.items()):
             handle.write(f"loads,{pin},{view.pin_capacitance(pin)},{' '.join(text_of(load) for load in sampled(axis))}\n")
-    print(f"view axes: {len(slews)} clock slews and {len(next(iter(loads.values())))} loads for {len(loads)} outputs, "
+    print(f"view axes: {len(slews)} clock slews and up to {max(len(axis) for axis in loads.values())} loads for {len(loads)} outputs, "
           f"with the points half way between, to {axes_path}")
 
 

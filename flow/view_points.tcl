@@ -30,7 +30,13 @@ read_db $env(RESULTS)/final.odb
 set ::clock_tree_built 1
 source flow/read_constraints.tcl
 set_propagated_clock [all_clocks]
-read_spef -corner $corner $env(RESULTS)/final.spef
+# Parasitics as the view reads them
+set coupling_factors [expr {[info exists env(COUPLING_FACTORS)] ? $env(COUPLING_FACTORS) : {}}]
+if {[dict exists $coupling_factors $corner]} {
+  read_spef -corner $corner -coupling_reduction_factor [dict get $coupling_factors $corner] $env(RESULTS)/final.spef
+} else {
+  read_spef -corner $corner $env(RESULTS)/final.spef
+}
 
 # Axes: the clock slews, then each output's loads, the first being its own pin capacitance
 set clock_slews {}
@@ -63,11 +69,11 @@ close $handle
 if {![llength $clock_slews] || ![llength $outputs]} {
   fail "$env(VIEW_AXES) gives no clock slews or no outputs"
 }
-set load_count [llength $loads([lindex $outputs 0])]
+# An output whose own capacitance lies above the grid's first loads has fewer points, and keeps its last
+# load while the others go on
+set load_count 0
 foreach name $outputs {
-  if {[llength $loads($name)] != $load_count} {
-    fail "$name has [llength $loads($name)] loads, not $load_count"
-  }
+  set load_count [expr {max($load_count, [llength $loads($name)])}]
 }
 
 # Every output is set the same point of its axis at once, so each must drive a net of its own
@@ -96,10 +102,14 @@ set started [clock seconds]
 foreach clock_slew $clock_slews {
   set_input_transition $clock_slew [get_ports $clock_port]
   for {set index 0} {$index < $load_count} {incr index} {
+    set timed {}
     foreach name $outputs {
-      set_load [expr {max(0.0, [lindex $loads($name) $index] - $pin_capacitance($name))}] [get_ports $name]
+      if {$index < [llength $loads($name)]} {
+        set_load [expr {max(0.0, [lindex $loads($name) $index] - $pin_capacitance($name))}] [get_ports $name]
+        lappend timed $name
+      }
     }
-    foreach name $outputs {
+    foreach name $timed {
       set port [get_ports $name]
       foreach delay {max min} {
         foreach edge {rise fall} {
