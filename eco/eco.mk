@@ -33,7 +33,7 @@ eco-top: $(ECO_TOP)/final.odb
 $(ECO_PARTITION)/eco.stamp: $(PARTITION)/final.odb $(ECO_KIT_VIEWS)
 $(ECO_PARTITION)/eco.stamp: private STAGE_INPUTS = $(PARTITION)/final.odb constraints/prc_partition.sdc $(KIT_VIEWS) \
 	$(ECO_KIT_VIEWS) flow/platform.tcl flow/read_constraints.tcl flow/route_violations.tcl eco/eco.tcl flow/fill_cells.tcl \
-	tools/hold_repair.tcl
+	tools/hold_repair.tcl tools/repair_effort.tcl
 $(ECO_PARTITION)/route.odb: $(ECO_PARTITION)/eco.stamp
 	$(call eco_stage,$(ECO_PARTITION_ENV) FROZEN_DB=$(PARTITION)/final.odb ECO_TOP_LAYER=M5)
 
@@ -57,7 +57,7 @@ $(ECO_PARTITION_VIEWS) &: $(ECO_PARTITION)/abstract.stamp
 $(ECO_TOP)/eco.stamp: $(TOP)/final.odb $(ECO_PARTITION_VIEWS)
 $(ECO_TOP)/eco.stamp: private STAGE_INPUTS = $(TOP)/final.odb constraints/prc_top.sdc $(KIT_VIEWS) $(ECO_KIT_VIEWS) \
 	$(ECO_PARTITION_VIEWS) flow/platform.tcl flow/read_constraints.tcl flow/route_violations.tcl eco/eco.tcl flow/fill_cells.tcl \
-	tools/hold_repair.tcl
+	tools/hold_repair.tcl tools/repair_effort.tcl
 $(ECO_TOP)/route.odb: $(ECO_TOP)/eco.stamp
 	$(call eco_stage,$(ECO_TOP_ENV) FROZEN_DB=$(TOP)/final.odb ECO_TOP_LAYER=M7)
 

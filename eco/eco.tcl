@@ -89,7 +89,13 @@ set slew_margin [expr {[info exists env(SLEW_MARGIN)] ? $env(SLEW_MARGIN) : 0}]
 if {[dict get $before electrical] || $slew_margin > 0} {
   repair_design -slew_margin $slew_margin
 }
-if {[dict get $before setup] < 0} {
+# REPAIR_SETUP_MARGIN, default 0, has the repair keep that much setup slack
+source tools/repair_effort.tcl
+if {[info exists env(REPAIR_SETUP_MARGIN)]} {
+  if {[dict get $before setup] < $env(REPAIR_SETUP_MARGIN)} {
+    repair_timing -setup -setup_margin $env(REPAIR_SETUP_MARGIN)
+  }
+} elseif {[dict get $before setup] < 0} {
   repair_timing -setup
 }
 # HOLD_MARGIN, default 0, has the repair keep that much hold slack

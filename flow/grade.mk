@@ -44,8 +44,18 @@ GRADE_SETTINGS = $(GRADE_KIT) WIRE_RC=$(KIT_WIRE_RC) RCX_RULES=$(KIT_RCX_RULES) 
 GRADE_INPUTS = $(KIT_VIEWS) $(ECO_KIT_VIEWS) $(GRADE_VIEWS) $(GRADE_HOOKS) $(LAYOUT_HOOKS) flow/platform.tcl \
 	flow/read_constraints.tcl
 
-# The repairs on the routed database of each level see the crosstalk bound of crosstalk-timing
+# The repairs on the routed database of each level see the crosstalk bound of crosstalk-timing, and keep
+# 10 ps of setup under it: with none, the partition's operand pre-select read -2.9 ps on the final
+# extraction after a repair to +0.1 ps on estimated wires
 GRADE_COUPLING = ss 2 ff 0
+GRADE_REPAIR_SETUP_MARGIN = 10
+# The top keeps 50 ps: flat timing finds the reference register of the port budgets inside a partition,
+# whose clock under the bound arrives earlier against the top's output registers, and read wt_data 41 ps
+# worse than the top's own timing did (-30.5 against +10.7 ps)
+GRADE_TOP_REPAIR_SETUP_MARGIN = 50
+# The top's repairs spend more area for slack than by default: they stopped at +24.5 ps of the 50 (RSZ-9933)
+# while undersized inverters drove the output ports' wires
+GRADE_AREA_PER_PERIOD = 20
 
 GRADE_PARTITION_ENV = RESULTS=$(GRADE_PARTITION) SDC=constraints/prc_partition.sdc $(GRADE_SETTINGS) \
 	DONT_USE="$(GRADE_DONT_USE)" CORE_SIZE="$(GRADE_CORE_SIZE)"
@@ -135,22 +145,35 @@ $(GRADE_PARTITION)/route.odb: $(GRADE_PARTITION)/route.stamp
 	@grep -E "^(worst slack)|Number of violations" $(@D)/logs/partition_route.log | tail -3
 
 $(GRADE_PARTITION)/repair.stamp: private STAGE_INPUTS = $(GRADE_PARTITION)/route.odb constraints/prc_partition.sdc \
-	$(GRADE_INPUTS) flow/route_violations.tcl eco/eco.tcl flow/fill_cells.tcl tools/hold_repair.tcl
+	$(GRADE_INPUTS) flow/route_violations.tcl eco/eco.tcl flow/fill_cells.tcl tools/hold_repair.tcl tools/repair_effort.tcl
 $(GRADE_PARTITION)/repair.stamp: private STAGE_SETTINGS = "$(GRADE_SETTINGS) $(GRADE_DONT_USE)" $(R11_PARTITION_SLEW_MARGIN) \
-	"$(GRADE_COUPLING)"
+	"$(GRADE_COUPLING)" $(GRADE_REPAIR_SETUP_MARGIN)
 $(GRADE_PARTITION)/repair.stamp: $(GRADE_PARTITION)/route.odb
 $(GRADE_PARTITION)/repair/route.odb: $(GRADE_PARTITION)/repair.stamp
 	$(call eco_stage,$(GRADE_PARTITION_ENV) RESULTS=$(GRADE_PARTITION)/repair KIT_BANNED=$(KIT_BANNED) \
 		FROZEN_DB=$(GRADE_PARTITION)/route.odb ECO_TOP_LAYER=M5 SLEW_MARGIN=$(R11_PARTITION_SLEW_MARGIN) \
-		COUPLING_FACTORS="$(GRADE_COUPLING)")
+		COUPLING_FACTORS="$(GRADE_COUPLING)" REPAIR_SETUP_MARGIN=$(GRADE_REPAIR_SETUP_MARGIN))
 
-$(GRADE_PARTITION)/final.stamp: private STAGE_INPUTS = $(GRADE_PARTITION)/repair/route.odb constraints/prc_partition.sdc \
+# A second pass of the same stage on the first one's routed database: the wires that the first pass routes
+# again can run worse than its estimate (the pre-select read -59.6 ps under the bound after a repair to
+# +10.4 ps), and the second pass repairs them on their extraction
+$(GRADE_PARTITION)/repair2.stamp: private STAGE_INPUTS = $(GRADE_PARTITION)/repair/route.odb constraints/prc_partition.sdc \
+	$(GRADE_INPUTS) flow/route_violations.tcl eco/eco.tcl flow/fill_cells.tcl tools/hold_repair.tcl tools/repair_effort.tcl
+$(GRADE_PARTITION)/repair2.stamp: private STAGE_SETTINGS = "$(GRADE_SETTINGS) $(GRADE_DONT_USE)" $(R11_PARTITION_SLEW_MARGIN) \
+	"$(GRADE_COUPLING)" $(GRADE_REPAIR_SETUP_MARGIN)
+$(GRADE_PARTITION)/repair2.stamp: $(GRADE_PARTITION)/repair/route.odb
+$(GRADE_PARTITION)/repair2/route.odb: $(GRADE_PARTITION)/repair2.stamp
+	$(call eco_stage,$(GRADE_PARTITION_ENV) RESULTS=$(GRADE_PARTITION)/repair2 KIT_BANNED=$(KIT_BANNED) \
+		FROZEN_DB=$(GRADE_PARTITION)/repair/route.odb ECO_TOP_LAYER=M5 SLEW_MARGIN=$(R11_PARTITION_SLEW_MARGIN) \
+		COUPLING_FACTORS="$(GRADE_COUPLING)" REPAIR_SETUP_MARGIN=$(GRADE_REPAIR_SETUP_MARGIN))
+
+$(GRADE_PARTITION)/final.stamp: private STAGE_INPUTS = $(GRADE_PARTITION)/repair2/route.odb constraints/prc_partition.sdc \
 	$(GRADE_INPUTS) flow/final.tcl
 $(GRADE_PARTITION)/final.stamp: private STAGE_SETTINGS = "$(GRADE_SETTINGS) $(GRADE_DONT_USE)"
-$(GRADE_PARTITION)/final.stamp: $(GRADE_PARTITION)/repair/route.odb
+$(GRADE_PARTITION)/final.stamp: $(GRADE_PARTITION)/repair2/route.odb
 $(GRADE_PARTITION)/final.odb $(GRADE_PARTITION)/final.def $(GRADE_PARTITION)/final.gds $(GRADE_PARTITION)/final.spef &: \
 		$(GRADE_PARTITION)/final.stamp
-	$(call layout_stage,final,$(GRADE_PARTITION_ENV) ROUTED_DB=$(GRADE_PARTITION)/repair/route.odb)
+	$(call layout_stage,final,$(GRADE_PARTITION_ENV) ROUTED_DB=$(GRADE_PARTITION)/repair2/route.odb)
 	@grep -E "^(worst slack|tns)" $(@D)/logs/final.log
 
 $(GRADE_PARTITION)/abstract.stamp: private STAGE_INPUTS = $(GRADE_PARTITION)/final.odb $(GRADE_PARTITION)/final.spef \
@@ -196,21 +219,34 @@ $(GRADE_TOP)/route.odb: $(GRADE_TOP)/route.stamp
 	@grep -E "^(worst slack)|Number of violations" $(@D)/logs/top_route.log | tail -3
 
 $(GRADE_TOP)/repair.stamp: private STAGE_INPUTS = $(GRADE_TOP)/route.odb constraints/prc_top.sdc $(GRADE_INPUTS) \
-	$(GRADE_PARTITION_VIEWS) flow/route_violations.tcl eco/eco.tcl flow/fill_cells.tcl tools/hold_repair.tcl
+	$(GRADE_PARTITION_VIEWS) flow/route_violations.tcl eco/eco.tcl flow/fill_cells.tcl tools/hold_repair.tcl tools/repair_effort.tcl
 $(GRADE_TOP)/repair.stamp: private STAGE_SETTINGS = "$(GRADE_SETTINGS) $(GRADE_TOP_DONT_USE)" $(R11_TOP_HOLD_MARGIN) \
-	"$(GRADE_COUPLING)"
+	"$(GRADE_COUPLING)" $(GRADE_TOP_REPAIR_SETUP_MARGIN) $(GRADE_AREA_PER_PERIOD)
 $(GRADE_TOP)/repair.stamp: $(GRADE_TOP)/route.odb
 $(GRADE_TOP)/repair/route.odb: $(GRADE_TOP)/repair.stamp
 	$(call eco_stage,$(GRADE_TOP_ENV) RESULTS=$(GRADE_TOP)/repair KIT_BANNED=$(KIT_BANNED) \
 		FROZEN_DB=$(GRADE_TOP)/route.odb ECO_TOP_LAYER=M7 HOLD_MARGIN=$(R11_TOP_HOLD_MARGIN) DESIGN_AFTER_HOLD=1 \
-		COUPLING_FACTORS="$(GRADE_COUPLING)")
+		COUPLING_FACTORS="$(GRADE_COUPLING)" REPAIR_SETUP_MARGIN=$(GRADE_TOP_REPAIR_SETUP_MARGIN) \
+		AREA_PER_PERIOD=$(GRADE_AREA_PER_PERIOD))
 
-$(GRADE_TOP)/final.stamp: private STAGE_INPUTS = $(GRADE_TOP)/repair/route.odb $(GRADE_PARTITION)/final.gds \
+# A second pass, as in the partition
+$(GRADE_TOP)/repair2.stamp: private STAGE_INPUTS = $(GRADE_TOP)/repair/route.odb constraints/prc_top.sdc $(GRADE_INPUTS) \
+	$(GRADE_PARTITION_VIEWS) flow/route_violations.tcl eco/eco.tcl flow/fill_cells.tcl tools/hold_repair.tcl tools/repair_effort.tcl
+$(GRADE_TOP)/repair2.stamp: private STAGE_SETTINGS = "$(GRADE_SETTINGS) $(GRADE_TOP_DONT_USE)" $(R11_TOP_HOLD_MARGIN) \
+	"$(GRADE_COUPLING)" $(GRADE_TOP_REPAIR_SETUP_MARGIN) $(GRADE_AREA_PER_PERIOD)
+$(GRADE_TOP)/repair2.stamp: $(GRADE_TOP)/repair/route.odb
+$(GRADE_TOP)/repair2/route.odb: $(GRADE_TOP)/repair2.stamp
+	$(call eco_stage,$(GRADE_TOP_ENV) RESULTS=$(GRADE_TOP)/repair2 KIT_BANNED=$(KIT_BANNED) \
+		FROZEN_DB=$(GRADE_TOP)/repair/route.odb ECO_TOP_LAYER=M7 HOLD_MARGIN=$(R11_TOP_HOLD_MARGIN) DESIGN_AFTER_HOLD=1 \
+		COUPLING_FACTORS="$(GRADE_COUPLING)" REPAIR_SETUP_MARGIN=$(GRADE_TOP_REPAIR_SETUP_MARGIN) \
+		AREA_PER_PERIOD=$(GRADE_AREA_PER_PERIOD))
+
+$(GRADE_TOP)/final.stamp: private STAGE_INPUTS = $(GRADE_TOP)/repair2/route.odb $(GRADE_PARTITION)/final.gds \
 	constraints/prc_top.sdc $(GRADE_INPUTS) $(GRADE_PARTITION_VIEWS) flow/final.tcl
 $(GRADE_TOP)/final.stamp: private STAGE_SETTINGS = "$(GRADE_SETTINGS) $(GRADE_TOP_DONT_USE)"
-$(GRADE_TOP)/final.stamp: $(GRADE_TOP)/repair/route.odb
+$(GRADE_TOP)/final.stamp: $(GRADE_TOP)/repair2/route.odb
 $(GRADE_TOP)/final.odb $(GRADE_TOP)/final.def $(GRADE_TOP)/final.gds $(GRADE_TOP)/final.spef &: $(GRADE_TOP)/final.stamp
-	$(call layout_stage,final,$(GRADE_TOP_ENV) ROUTED_DB=$(GRADE_TOP)/repair/route.odb BLOCK_GDS=$(GRADE_PARTITION)/final.gds)
+	$(call layout_stage,final,$(GRADE_TOP_ENV) ROUTED_DB=$(GRADE_TOP)/repair2/route.odb BLOCK_GDS=$(GRADE_PARTITION)/final.gds)
 	@grep -E "^(worst slack|tns)" $(@D)/logs/final.log
 
 # The grade top's supply feed points for sign-off

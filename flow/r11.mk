@@ -91,7 +91,7 @@ $(R11_PARTITION)/route.odb: $(R11_PARTITION)/route.stamp
 # at sign-off against 320 ps, which the stage's own extraction had below the limit
 R11_PARTITION_SLEW_MARGIN = 5
 $(R11_PARTITION)/repair.stamp: private STAGE_INPUTS = $(R11_PARTITION)/route.odb constraints/prc_partition.sdc $(R11_INPUTS) \
-	flow/route_violations.tcl eco/eco.tcl flow/fill_cells.tcl tools/hold_repair.tcl
+	flow/route_violations.tcl eco/eco.tcl flow/fill_cells.tcl tools/hold_repair.tcl tools/repair_effort.tcl
 $(R11_PARTITION)/repair.stamp: private STAGE_SETTINGS = $(R11_PARTITION_SLEW_MARGIN)
 $(R11_PARTITION)/repair.stamp: $(R11_PARTITION)/route.odb
 $(R11_PARTITION)/repair/route.odb: $(R11_PARTITION)/repair.stamp
@@ -167,7 +167,7 @@ $(R11_TOP)/route.odb: $(R11_TOP)/route.stamp
 R11_TOP_HOLD_MARGIN = 10
 $(R11_TOP)/repair.stamp: private STAGE_SETTINGS = "$(R11_TOP_DONT_USE)" $(R11_TOP_HOLD_MARGIN) $(R11_TOP_HOLD_MISSED_ONLY)
 $(R11_TOP)/repair.stamp: private STAGE_INPUTS = $(R11_TOP)/route.odb constraints/prc_top.sdc $(R11_INPUTS) \
-	$(R11_PARTITION_VIEWS) flow/route_violations.tcl eco/eco.tcl flow/fill_cells.tcl tools/hold_repair.tcl
+	$(R11_PARTITION_VIEWS) flow/route_violations.tcl eco/eco.tcl flow/fill_cells.tcl tools/hold_repair.tcl tools/repair_effort.tcl
 $(R11_TOP)/repair.stamp: $(R11_TOP)/route.odb
 $(R11_TOP)/repair/route.odb: $(R11_TOP)/repair.stamp
 	$(call eco_stage,$(R11_TOP_ENV) RESULTS=$(R11_TOP)/repair KIT_BANNED=$(KIT_BANNED) \
