@@ -221,25 +221,25 @@ $(GRADE_TOP)/route.odb: $(GRADE_TOP)/route.stamp
 $(GRADE_TOP)/repair.stamp: private STAGE_INPUTS = $(GRADE_TOP)/route.odb constraints/prc_top.sdc $(GRADE_INPUTS) \
 	$(GRADE_PARTITION_VIEWS) flow/route_violations.tcl eco/eco.tcl flow/fill_cells.tcl tools/hold_repair.tcl tools/repair_effort.tcl
 $(GRADE_TOP)/repair.stamp: private STAGE_SETTINGS = "$(GRADE_SETTINGS) $(GRADE_TOP_DONT_USE)" $(R11_TOP_HOLD_MARGIN) \
-	"$(GRADE_COUPLING)" $(GRADE_TOP_REPAIR_SETUP_MARGIN) $(GRADE_AREA_PER_PERIOD)
+	"$(GRADE_COUPLING)" $(GRADE_TOP_REPAIR_SETUP_MARGIN) $(GRADE_AREA_PER_PERIOD) SETUP_IN_FUNC
 $(GRADE_TOP)/repair.stamp: $(GRADE_TOP)/route.odb
 $(GRADE_TOP)/repair/route.odb: $(GRADE_TOP)/repair.stamp
 	$(call eco_stage,$(GRADE_TOP_ENV) RESULTS=$(GRADE_TOP)/repair KIT_BANNED=$(KIT_BANNED) \
 		FROZEN_DB=$(GRADE_TOP)/route.odb ECO_TOP_LAYER=M7 HOLD_MARGIN=$(R11_TOP_HOLD_MARGIN) DESIGN_AFTER_HOLD=1 \
 		COUPLING_FACTORS="$(GRADE_COUPLING)" REPAIR_SETUP_MARGIN=$(GRADE_TOP_REPAIR_SETUP_MARGIN) \
-		AREA_PER_PERIOD=$(GRADE_AREA_PER_PERIOD))
+		AREA_PER_PERIOD=$(GRADE_AREA_PER_PERIOD) SETUP_IN_FUNC=1)
 
 # A second pass, as in the partition
 $(GRADE_TOP)/repair2.stamp: private STAGE_INPUTS = $(GRADE_TOP)/repair/route.odb constraints/prc_top.sdc $(GRADE_INPUTS) \
 	$(GRADE_PARTITION_VIEWS) flow/route_violations.tcl eco/eco.tcl flow/fill_cells.tcl tools/hold_repair.tcl tools/repair_effort.tcl
 $(GRADE_TOP)/repair2.stamp: private STAGE_SETTINGS = "$(GRADE_SETTINGS) $(GRADE_TOP_DONT_USE)" $(R11_TOP_HOLD_MARGIN) \
-	"$(GRADE_COUPLING)" $(GRADE_TOP_REPAIR_SETUP_MARGIN) $(GRADE_AREA_PER_PERIOD)
+	"$(GRADE_COUPLING)" $(GRADE_TOP_REPAIR_SETUP_MARGIN) $(GRADE_AREA_PER_PERIOD) SETUP_IN_FUNC
 $(GRADE_TOP)/repair2.stamp: $(GRADE_TOP)/repair/route.odb
 $(GRADE_TOP)/repair2/route.odb: $(GRADE_TOP)/repair2.stamp
 	$(call eco_stage,$(GRADE_TOP_ENV) RESULTS=$(GRADE_TOP)/repair2 KIT_BANNED=$(KIT_BANNED) \
 		FROZEN_DB=$(GRADE_TOP)/repair/route.odb ECO_TOP_LAYER=M7 HOLD_MARGIN=$(R11_TOP_HOLD_MARGIN) DESIGN_AFTER_HOLD=1 \
 		COUPLING_FACTORS="$(GRADE_COUPLING)" REPAIR_SETUP_MARGIN=$(GRADE_TOP_REPAIR_SETUP_MARGIN) \
-		AREA_PER_PERIOD=$(GRADE_AREA_PER_PERIOD))
+		AREA_PER_PERIOD=$(GRADE_AREA_PER_PERIOD) SETUP_IN_FUNC=1)
 
 $(GRADE_TOP)/final.stamp: private STAGE_INPUTS = $(GRADE_TOP)/repair2/route.odb $(GRADE_PARTITION)/final.gds \
 	constraints/prc_top.sdc $(GRADE_INPUTS) $(GRADE_PARTITION_VIEWS) flow/final.tcl
