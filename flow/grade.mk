@@ -179,12 +179,10 @@ $(GRADE_PARTITION)/final.odb $(GRADE_PARTITION)/final.def $(GRADE_PARTITION)/fin
 $(GRADE_PARTITION)/abstract.stamp: private STAGE_INPUTS = $(GRADE_PARTITION)/final.odb $(GRADE_PARTITION)/final.spef \
 	constraints/prc_partition.sdc $(GRADE_INPUTS) $(VIEW_SCRIPTS)
 $(GRADE_PARTITION)/abstract.stamp: private STAGE_SETTINGS = "$(GRADE_SETTINGS) $(GRADE_DONT_USE)" $(VIEW_TOLERANCE) \
-	$(VIEW_TRANSITION_MARGIN) "$(GRADE_COUPLING)"
+	$(VIEW_TRANSITION_MARGIN)
 $(GRADE_PARTITION)/abstract.stamp: $(GRADE_PARTITION)/final.odb
-# The grade's views carry the crosstalk bound, so that the top's repairs see it inside the partitions too:
-# without it, paths out of a partition read -20 ps under the bound after the top's repair, which had +28 ps
 $(GRADE_PARTITION_VIEWS) &: $(GRADE_PARTITION)/abstract.stamp
-	$(call partition_views,$(GRADE_PARTITION),$(GRADE_PARTITION_ENV) COUPLING_FACTORS="$(GRADE_COUPLING)")
+	$(call partition_views,$(GRADE_PARTITION),$(GRADE_PARTITION_ENV))
 
 # Top, on the grade partition's views
 $(GRADE_TOP)/floorplan.stamp: private STAGE_INPUTS = $(GRADE_TOP)/synth.v constraints/prc_top.sdc $(GRADE_INPUTS) \

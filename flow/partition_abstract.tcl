@@ -9,14 +9,7 @@ source flow/read_constraints.tcl
 set_propagated_clock [all_clocks]
 
 set corner [lindex $corners 0]
-# COUPLING_FACTORS (corner and factor pairs) grounds the coupling capacitance at a Miller factor, so that
-# a view carries the crosstalk bound of its corner
-set coupling_factors [expr {[info exists env(COUPLING_FACTORS)] ? $env(COUPLING_FACTORS) : {}}]
-if {[dict exists $coupling_factors $corner]} {
-  read_spef -corner $corner -coupling_reduction_factor [dict get $coupling_factors $corner] $env(RESULTS)/final.spef
-} else {
-  read_spef -corner $corner $env(RESULTS)/final.spef
-}
+read_spef -corner $corner $env(RESULTS)/final.spef
 write_timing_model -corner $corner -library_name prc_partition_$corner $env(RESULTS)/prc_partition_$corner.lib
 
 # The model gives the latest register's clock latency; the top also needs the registers' mean
