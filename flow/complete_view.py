@@ -320,27 +320,33 @@ def write_axes(view_path, axes_path):
 
 
 def read_points(path):
-    points = {}
     try:
         handle = open(path, newline="")
     except OSError as error:
         raise ViewError(f"cannot read {path}: {error}")
     with handle:
-        reader = csv.DictReader(handle)
-        if reader.fieldnames != POINT_COLUMNS:
-            raise ViewError(f"{path} has the columns {reader.fieldnames}, not {POINT_COLUMNS}")
-        for number, row in enumerate(reader, 2):
-            where = f"{path}:{number}"
-            if None in row or None in row.values() or row["delay"] not in ("max", "min") \
-                    or row["edge"] not in ("rise", "fall"):
-                raise ViewError(f"{where}: unparsed line")
-            key = (row["port"], decimal(row["clock_slew"], where), decimal(row["load"], where), row["delay"],
-                   row["edge"])
-            if key in points:
-                raise ViewError(f"{where}: a second time for {key[0]} at {key[1]} ps and {key[2]} fF")
-            points[key] = (decimal(row["arrival_ps"], where), decimal(row["transition_ps"], where))
+        try:
+            points = read_rows(path, csv.DictReader(handle))
+        except csv.Error as error:
+            raise ViewError(f"{path}: unparsed line ({error})")
     if not points:
         raise ViewError(f"{path} holds no point")
+    return points
+
+
+def read_rows(path, reader):
+    points = {}
+    if reader.fieldnames != POINT_COLUMNS:
+        raise ViewError(f"{path} has the columns {reader.fieldnames}, not {POINT_COLUMNS}")
+    for number, row in enumerate(reader, 2):
+        where = f"{path}:{number}"
+        if None in row or None in row.values() or row["delay"] not in ("max", "min") \
+                or row["edge"] not in ("rise", "fall"):
+            raise ViewError(f"{where}: unparsed line")
+        key = (row["port"], decimal(row["clock_slew"], where), decimal(row["load"], where), row["delay"], row["edge"])
+        if key in points:
+            raise ViewError(f"{where}: a second time for {key[0]} at {key[1]} ps and {key[2]} fF")
+        points[key] = (decimal(row["arrival_ps"], where), decimal(row["transition_ps"], where))
     return points
 
 
