@@ -17,8 +17,10 @@ every output are therefore written with a margin: late ones are raised and early
 share.
 
 usage: complete_view.py axes VIEW.lib AXES.csv
-       complete_view.py complete VIEW.lib POINTS.csv TOLERANCE_PS TRANSITION_MARGIN COMPLETED.lib
-The first writes the axes that view_points.tcl times; the second the completed view.
+       complete_view.py complete VIEW.lib POINTS.csv TOLERANCE_PS TRANSITION_MARGIN COMPLETED.lib [TABLES.csv]
+The first writes the axes that view_points.tcl times; the second the completed view. With TABLES.csv, a
+second timing of the same points, every clock-to-output table is written from it instead, after the view's
+own points have been checked against POINTS.csv.
 """
 import bisect
 import csv
@@ -415,7 +417,7 @@ def written(value):
     return "0" if text in ("-0", "") else text
 
 
-def complete(view_path, points_path, tolerance_text, margin_text, completed_path):
+def complete(view_path, points_path, tolerance_text, margin_text, completed_path, table_points_path=None):
     tolerance = decimal(tolerance_text, "tolerance")
     margin = decimal(margin_text, "transition margin")
     if not Decimal(0) <= margin < Decimal(1):
@@ -424,6 +426,7 @@ def complete(view_path, points_path, tolerance_text, margin_text, completed_path
     clock, slews, loads = view.full_axes()
     view.check_tables_whole(slews)
     points = read_points(points_path)
+    table_points = read_points(table_points_path) if table_points_path else points
     sample_slews = sampled(slews)
     unknown = sorted({key[0] for key in points} - set(loads))
     if unknown:
@@ -460,8 +463,14 @@ def complete(view_path, points_path, tolerance_text, margin_text, completed_path
                                       f"and {text_of(coordinates[LOAD])} fF: {written(value)} in the view, "
                                       f"{expected:.3f} from the timing with the writer's shift of {moved:.3f}")
             transition = kind in TRANSITION_TABLES
-            if full == table.axes and not transition:
+            if full == table.axes and not transition and table_points is points:
                 continue
+
+            # The tables are written from the second timing where one is given
+            if table_points is not points:
+                curve = Curve(table_points, pin, arc["delay"], edge, column, sample_slews, sample_loads, missing)
+                if missing:
+                    continue
 
             # The full grid, shifted by the worst error of its interpolation half way between its points
             table_samples = sample_slews if SLEW in table.variables else [None]
@@ -545,7 +554,7 @@ def main():
     try:
         if len(sys.argv) == 4 and sys.argv[1] == "axes":
             write_axes(sys.argv[2], sys.argv[3])
-        elif len(sys.argv) == 7 and sys.argv[1] == "complete":
+        elif len(sys.argv) in (7, 8) and sys.argv[1] == "complete":
             complete(*sys.argv[2:])
         else:
             raise SystemExit(__doc__)

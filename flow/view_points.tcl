@@ -30,7 +30,13 @@ read_db $env(RESULTS)/final.odb
 set ::clock_tree_built 1
 source flow/read_constraints.tcl
 set_propagated_clock [all_clocks]
-read_spef -corner $corner $env(RESULTS)/final.spef
+# COUPLING_FACTORS (corner and factor pairs) grounds the coupling capacitance at a Miller factor
+set coupling_factors [expr {[info exists env(COUPLING_FACTORS)] ? $env(COUPLING_FACTORS) : {}}]
+if {[dict exists $coupling_factors $corner]} {
+  read_spef -corner $corner -coupling_reduction_factor [dict get $coupling_factors $corner] $env(RESULTS)/final.spef
+} else {
+  read_spef -corner $corner $env(RESULTS)/final.spef
+}
 
 # Axes: the clock slews, then each output's loads, the first being its own pin capacitance
 set clock_slews {}
