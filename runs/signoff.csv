@@ -78,11 +78,11 @@ prc_top_r11,core_area_um2,103799
 prc_top_r11,die_area_um2,103799
 prc_top_r11,excepted_endpoints,845
 prc_top_r11,exceptions,9
-prc_top_r11,hold_slack_ns,0.007226
+prc_top_r11,hold_slack_ns,0.002786
 prc_top_r11,max_delays_ns,10.68
 prc_top_r11,period_ns,1.176
 prc_top_r11,power_mw,189.52
-prc_top_r11,setup_slack_ns,0.164092
+prc_top_r11,setup_slack_ns,0.19517
 prc_top_r11,synth_cells,13670
 prc_top_r11,timed_endpoints,25271
 prc_top_r11,wire_length_um,455288
