@@ -89,13 +89,13 @@ set slew_margin [expr {[info exists env(SLEW_MARGIN)] ? $env(SLEW_MARGIN) : 0}]
 if {[dict get $before electrical] || $slew_margin > 0} {
   repair_design -slew_margin $slew_margin
 }
-# REPAIR_SETUP_MARGIN, default 0, has the repair keep that much setup slack. SETUP_IN_FUNC has it time func
-# alone, with the test controls held low as func holds them: left free, scan_en reaches the AHB side's scan
-# enables under the crossing bound of one core period, which no mode times, and the repair stops there.
+# REPAIR_SETUP_MARGIN, default 0, has the repair keep that much setup slack. SETUP_IN_FUNC has it time
+# scan_en held low, as both modes hold it constant: left free, scan_en reaches the AHB side's scan enables
+# under the crossing bound of one core period, which no mode times, and the repair stops there.
 source tools/repair_effort.tcl
 set func_controls {}
 if {[info exists env(SETUP_IN_FUNC)] && $env(SETUP_IN_FUNC)} {
-  set func_controls [get_ports -quiet {scan_en test_mode}]
+  set func_controls [get_ports -quiet scan_en]
   set_case_analysis 0 $func_controls
 }
 if {[info exists env(REPAIR_SETUP_MARGIN)]} {
