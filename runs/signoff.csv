@@ -13,6 +13,20 @@ prc_partition,setup_slack_ns,0.10104
 prc_partition,synth_cells,27341
 prc_partition,timed_endpoints,25356
 prc_partition,wire_length_um,293187
+prc_partition_1ghz,bench_cycles,103814
+prc_partition_1ghz,bench_turnaround_cycles,9280
+prc_partition_1ghz,cell_area_um2,4660.7
+prc_partition_1ghz,core_area_um2,16894.7
+prc_partition_1ghz,die_area_um2,17472.6
+prc_partition_1ghz,excepted_endpoints,0
+prc_partition_1ghz,exceptions,1
+prc_partition_1ghz,hold_slack_ns,0.009228
+prc_partition_1ghz,period_ns,1
+prc_partition_1ghz,power_mw,41.303
+prc_partition_1ghz,setup_slack_ns,0.036099
+prc_partition_1ghz,synth_cells,28176
+prc_partition_1ghz,timed_endpoints,25356
+prc_partition_1ghz,wire_length_um,304527
 prc_partition_eco,bench_cycles,95531
 prc_partition_eco,bench_turnaround_cycles,9287
 prc_partition_eco,cell_area_um2,4615.01
