@@ -49,7 +49,7 @@ set created {
   "clock tree"                    {^clkbuf_}                        {^(BUF|INV)}
   "memory clock buffers"          {^memory_clock_\d+_driver$}       {^BUF}
   "partition clock delay"         {^u_partition\d+_clock_delay\d*$} {^BUF}
-  "slew and capacitance repair"   {^load_slew\d+$}                  {.}
+  "slew and capacitance repair"   {^(load_slew|max_cap)\d+$}        {.}
   "wire length repair"            {^max_length\d+$}                 {.}
   "fanout repair"                 {^(split|fanout)\d+$}             {.}
   "setup buffering"               {^rebuffer\d+$}                   {.}

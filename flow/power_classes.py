@@ -21,7 +21,7 @@ CREATED = [
     ("clock tree", r"^clkbuf_", r"^(BUF|INV)"),
     ("memory clock buffers", r"^memory_clock_\d+_driver$", r"^BUF"),
     ("partition clock delay", r"^u_partition\d+_clock_delay\d*$", r"^BUF"),
-    ("slew and capacitance repair", r"^load_slew\d+$", r"."),
+    ("slew and capacitance repair", r"^(load_slew|max_cap)\d+$", r"."),
     ("wire length repair", r"^max_length\d+$", r"."),
     ("fanout repair", r"^(split|fanout)\d+$", r"."),
     ("setup buffering", r"^rebuffer\d+$", r"."),
