@@ -179,16 +179,19 @@ $(GRADE_PARTITION)/final.odb $(GRADE_PARTITION)/final.def $(GRADE_PARTITION)/fin
 $(GRADE_PARTITION)/abstract.stamp: private STAGE_INPUTS = $(GRADE_PARTITION)/final.odb $(GRADE_PARTITION)/final.spef \
 	constraints/prc_partition.sdc $(GRADE_INPUTS) $(VIEW_SCRIPTS)
 $(GRADE_PARTITION)/abstract.stamp: private STAGE_SETTINGS = "$(GRADE_SETTINGS) $(GRADE_DONT_USE)" $(VIEW_TOLERANCE) \
-	$(VIEW_TRANSITION_MARGIN) "$(GRADE_COUPLING)"
+	$(VIEW_TRANSITION_MARGIN) "$(GRADE_VIEW_BOUND)"
 $(GRADE_PARTITION)/abstract.stamp: $(GRADE_PARTITION)/final.odb
 # The grade's clock-to-output tables carry the crosstalk bound, so that the top's repairs see it on the
 # paths out of the partitions: a scan output read -20.3 ps under the bound in flat timing after the top's
-# repair had +51.5 ps on nominal views. The views' setup and hold checks stay nominal, since the bound on
-# the partition's own clock tree made them read up to 14 ps better than flat timing.
+# repair had +51.5 ps on nominal views. Late tables are timed at a factor of 2 and early ones at 0 in every
+# corner, since early tables at 2 read the top's hold 54 ps better than flat timing. The views' setup and
+# hold checks stay nominal, since the bound on the partition's own clock tree made them read up to 14 ps
+# better than flat timing.
+GRADE_VIEW_BOUND = 2 0
 define grade_partition_views
 	$(call partition_views,$(GRADE_PARTITION),$(GRADE_PARTITION_ENV))
 	$(foreach corner,ss tt ff,mv $(GRADE_PARTITION)/prc_partition_$(corner).lib $(GRADE_PARTITION)/prc_partition_$(corner)_nominal.lib && \
-	$(GRADE_PARTITION_ENV) TIMING_VIEW=1 CORNERS=$(corner) COUPLING_FACTORS="$(GRADE_COUPLING)" \
+	$(GRADE_PARTITION_ENV) TIMING_VIEW=1 CORNERS=$(corner) COUPLING_BOUND="$(GRADE_VIEW_BOUND)" \
 		VIEW_AXES=$(GRADE_PARTITION)/view_axes_$(corner).csv VIEW_POINTS=$(GRADE_PARTITION)/view_points_bound_$(corner).csv \
 		$(LAYOUT) -log $(GRADE_PARTITION)/logs/view_points_bound_$(corner).log flow/view_points.tcl > /dev/null && \
 	grep -q "^VIEW POINTS DONE" $(GRADE_PARTITION)/logs/view_points_bound_$(corner).log && \

@@ -30,10 +30,13 @@ read_db $env(RESULTS)/final.odb
 set ::clock_tree_built 1
 source flow/read_constraints.tcl
 set_propagated_clock [all_clocks]
-# COUPLING_FACTORS (corner and factor pairs) grounds the coupling capacitance at a Miller factor
-set coupling_factors [expr {[info exists env(COUPLING_FACTORS)] ? $env(COUPLING_FACTORS) : {}}]
-if {[dict exists $coupling_factors $corner]} {
-  read_spef -corner $corner -coupling_reduction_factor [dict get $coupling_factors $corner] $env(RESULTS)/final.spef
+# COUPLING_BOUND (a late and an early factor) grounds the coupling capacitance at a Miller factor for
+# late and for early times, so that late times are no faster and early times no slower than crosstalk makes
+# them
+if {[info exists env(COUPLING_BOUND)] && $env(COUPLING_BOUND) ne ""} {
+  lassign $env(COUPLING_BOUND) late early
+  read_spef -corner $corner -max -coupling_reduction_factor $late $env(RESULTS)/final.spef
+  read_spef -corner $corner -min -coupling_reduction_factor $early $env(RESULTS)/final.spef
 } else {
   read_spef -corner $corner $env(RESULTS)/final.spef
 }
