@@ -167,3 +167,52 @@ specification.
        slack are moved to LVT until they are at most 2% of the instances.
      - the cell count of each level's synthesis in the run records; the flow uses LVT cells only so far,
        so the count is 0 at both levels
+
+The 1 GHz speed grade
+---------------------
+
+The grade brought five more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The top's 24 VSS bumps each met one M9 strap while the 25 VDD bumps met two, so at 1 GHz the VSS
+       drop scaled from 1.1 reached about 2.56% against the top's 2.5% share.
+     - high
+     - The grade's M8 and M9 straps stand at an 8 um pitch, placed so that every pad of either net meets
+       two straps of its own net (432 VSS feed points against 216).
+     - sign-off's IR check of ``prc_top_1ghz`` and ``make ir-budget`` on the grade (runs/grade-2)
+   * - G2
+     - The crossing bounds were written as 850 MHz numbers: at 1 GHz held AHB data could settle 352 ps after
+       the core used it, and the AHB reset could lose a core cycle against the reset state.
+     - high
+     - Every bound is derived from the core period in the constraints, and the 850 MHz values are unchanged.
+     - the timer's written constraints of both grades in func and shift (runs/grade-1) and sign-off's
+       crossings and exceptions checks of both grades
+   * - G3
+     - The turnaround goal of the grade is a cycle count, 10,374, which a change of the RTL's schedule could
+       exceed while the 30 us bound still holds.
+     - medium
+     - The grade keeps the RTL, and the bench measures the workload at 1.0 ns.
+     - sign-off's goals check (``bench_turnaround_cycles``, 9,280) and ``make check-targets`` on the grade
+       (stall case 22,228 cycles within 30 us)
+   * - G4
+     - A path record taken on the 850 MHz netlists would show where those netlists fail at 1 GHz, not where
+       the grade's own synthesis does.
+     - medium
+     - The record places both the frozen netlists and the RTL synthesized at 1.000 ns, and its classes are
+       those of the synthesized netlist.
+     - ``make grade-paths`` (runs/grade-1)
+   * - G5
+     - Power compared in mW between the grades grows with the clock even where nothing changed.
+     - low
+     - Power is compared as energy per core cycle, by class, leakage apart, with the cause of every class
+       over 10%.
+     - ``make energy-1ghz`` (runs/grade-2)

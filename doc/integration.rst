@@ -121,7 +121,8 @@ Handshakes
 
 The interrupt ``ahb_irq`` is a level on ``hclk``, high while an enabled ``IRQ_STATUS`` bit is set.
 
-The beamformer must end every pass that it has begun within 14,000 ``clk`` cycles (16.5 us), counted from
+The beamformer must end every pass that it has begun within 14,000 ``clk`` cycles (16.5 us at 850 MHz,
+14.0 us at 1 GHz), counted from
 the cycle in which ``wt_valid`` rises with word 0. The next frame's computation waits for such a pass, so
 within this bound a weight set follows its last sounding beat within 30 us. A longer stall loses no data,
 but it stretches the turnaround of the waiting frame by the excess.
@@ -159,6 +160,37 @@ Release 1.1 replaces 1.0 in the chip without a change to its integration:
   within 3%.
 - The partitions' views are written from the 1.1 partition and have the 1.0 pins; a top that reads 1.0's
   partition views cannot be mixed with 1.1's partition layout.
+
+Release 1.2 and the 1 GHz grade
+-------------------------------
+
+Release 1.2 holds two speed grades of the block. The 850 MHz grade stays the shipping database: its
+partition is 1.1's layout byte for byte, and its top is laid out again on partition views whose tables are
+completed on their full axes (runs/views-2), so its top layout, netlist, parasitics and models are new while
+its abstracts, pins and integration are those of 1.1. The 1 GHz grade is a second database of the same
+block for the same place in the chip:
+
+- Outline, signal pins (shapes, layers and order), macro placement and bumps are those of 1.1, and the
+  signal pins and wiring obstructions of both abstracts equal 1.1's (``make check-abstracts-1ghz``). The
+  supply shapes differ: the top's M8 and M9 straps stand at an 8 um pitch (1.6 um wide, 2.4 um apart) in
+  place of 12 um, so that every 16 um bump pad of either net meets two straps of its own net, and the top's
+  VDD and VSS pins on M9 change with them. The partition's abstract adds obstructions on the SLVT implant
+  layers (SLVTN, SLVTP), since the grade uses SLVT cells; its supply pins are unchanged.
+- ``clk`` runs at 1.000 ns in func (``hclk`` 4 ns, both 10 ns in shift). The port budgets in ns are
+  unchanged (590 ps, 470 ps, 1.8 ns); partition ports have 500 ps each way.
+- The clock-crossing bounds follow the core period: 1.0 ns from ``clk`` to ``hclk``, 2.0 ns from ``hclk``
+  to ``clk``, 2.8 ns from ``ahb_hresetn`` to ``clk`` and 1.0 ns from ``rst_n`` in func (specification,
+  Crossings). The SDC of each mode in the hand-off gives them.
+- Cycle counts are those of the 850 MHz grade, since the RTL is the same. The read-out window of 14,000
+  cycles is 14.0 us, and the bench's workload turnaround is 9,280 cycles (9.28 us).
+- The netlists are synthesized again at 1.000 ns and use SLVT cells (9.7% of the partition's cells, 5.4%
+  of the top's in the working build, runs/grade-2). Flops and clock buffers are LVT.
+- Sign-off times no coupling between wires. The project's own bound (``make crosstalk-timing``: flat timing
+  with each coupling capacitance counted twice at SS and not at all at FF) holds on every functional path
+  and for hold; one scan-input path in func mode, which func never selects, misses it (runs/grade-2).
+- The grade's partition views take their clock-to-output tables under that bound (late at twice the
+  coupling, early at none), so the top and its models read the paths out of the partitions at least as
+  slow, for setup, and as fast, for hold, as crosstalk can make them.
 
 Views delivered
 ---------------
