@@ -173,9 +173,10 @@ block for the same place in the chip:
 - Outline, signal pins (shapes, layers and order), macro placement and bumps are those of 1.1, and the
   signal pins and wiring obstructions of both abstracts equal 1.1's (``make check-abstracts-1ghz``). The
   supply shapes differ: the top's M8 and M9 straps stand at an 8 um pitch (1.6 um wide, 2.4 um apart) in
-  place of 12 um, so that every 16 um bump pad of either net meets two straps of its own net, and the top's
-  VDD and VSS pins on M9 change with them. The partition's abstract adds obstructions on the SLVT implant
-  layers (SLVTN, SLVTP), since the grade uses SLVT cells; its supply pins are unchanged.
+  place of 12 um, so that every 16 um bump pad of either net meets two straps of its own net, and the
+  top's VDD and VSS pins on M8 change with them (82 and 84 shapes against 56 each). The abstracts of both
+  levels add obstructions on the SLVT implant layers (SLVTN, SLVTP), since the grade uses SLVT cells. The
+  partition's supply pins are unchanged.
 - ``clk`` runs at 1.000 ns in func (``hclk`` 4 ns, both 10 ns in shift). The port budgets in ns are
   unchanged (590 ps, 470 ps, 1.8 ns); partition ports have 500 ps each way.
 - The clock-crossing bounds follow the core period: 1.0 ns from ``clk`` to ``hclk``, 2.0 ns from ``hclk``

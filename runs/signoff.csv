@@ -70,6 +70,21 @@ prc_top,setup_slack_ns,0.159328
 prc_top,synth_cells,13670
 prc_top,timed_endpoints,25271
 prc_top,wire_length_um,502718
+prc_top_1ghz,bench_cycles,103814
+prc_top_1ghz,bench_turnaround_cycles,9280
+prc_top_1ghz,cell_area_um2,3121.08
+prc_top_1ghz,core_area_um2,103799
+prc_top_1ghz,die_area_um2,103799
+prc_top_1ghz,excepted_endpoints,845
+prc_top_1ghz,exceptions,9
+prc_top_1ghz,hold_slack_ns,0.007063
+prc_top_1ghz,max_delays_ns,9.8
+prc_top_1ghz,period_ns,1
+prc_top_1ghz,power_mw,221.472
+prc_top_1ghz,setup_slack_ns,0.082301
+prc_top_1ghz,synth_cells,13674
+prc_top_1ghz,timed_endpoints,25271
+prc_top_1ghz,wire_length_um,460095
 prc_top_eco,bench_cycles,95531
 prc_top_eco,bench_turnaround_cycles,9287
 prc_top_eco,cell_area_um2,3843.86
