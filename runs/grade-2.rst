@@ -178,3 +178,12 @@ Figures
    * - cells: hold buffers, slew repair, setup buffering, rebuilt logic
      - 1,369, 1,202, 955, 385
      - 1,365, 2,019, 1,657, 31
+
+Record
+------
+
+The grade's rows in ``runs/signoff.csv`` come from ``--record`` runs of these layouts limited to the checks
+that give figures (``--only design,structure,size,placement,grid,routing,power,slack,bench,sdc,exceptions,
+constrained``): partition setup +36.1 ps at SS and hold +9.2 ps at FF, 41.303 mW; top setup +82.3 ps and
+hold +7.1 ps, 221.47 mW with its partitions.
+

@@ -104,6 +104,12 @@ the partitions. Flat timing of that build reads setup +53.1 ps at SS and hold +9
 shift (release-6: +53.1, +9.1 and +7.2 ps). This new 850 MHz top is part of release 1.2. These figures come
 from the working checkout's build at the commit that adds this record.
 
+Sign-off's whole run of ``prc_top_r11`` on that layout (``-j 5``, about 45 minutes) passed 29 checks and
+failed only its record, whose setup slack had moved from +164.1 to +195.2 ps; ``--record --only slack``
+renewed the row in ``runs/signoff.csv`` (hold +2.8 ps at FF, on ``scan_in[16]`` into
+``u_bank_writer.g_gather[3].u_gather.skid_data[112]``, against +7.2 ps before). Power was 189.59 mW against
+189.52 mW.
+
 Bad input
 ---------
 
