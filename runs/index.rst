@@ -286,3 +286,30 @@ says otherwise. Hold is not timed before the clock tree.
      - 0
      - 0
      - 31,597 partition and 18,967 top cells
+   * - `grade-1 <grade-1.rst>`_
+     - ``69a4e0f``
+     - 1 GHz grade: both levels placed at 1.000 ns from the frozen netlists and from the RTL synthesized again, worst path of each class
+     - +63.6 / +91.8 (placement, ideal clocks)
+     - 0
+     - not timed
+     - 0
+     - not run
+     - 30,490 partition and 17,171 top cells placed
+   * - `views-2 <views-2.rst>`_
+     - ``d7e7d2c``
+     - partition views completed on their full axes; the 850 MHz top laid out again on them and signed off (record renewed)
+     - +64.5 / +195.2 (sign-off)
+     - 0
+     - +8.7 / +2.8 (sign-off; flat +9.1)
+     - 0
+     - 0
+     - 31,597 partition and 19,050 top cells
+   * - `grade-2 <grade-2.rst>`_
+     - ``8f2a50a``
+     - 1 GHz grade to GDS with repairs under the crosstalk bound; the partition's sign-off and both levels' record runs
+     - +36.1 / +82.3 (sign-off)
+     - 0
+     - +9.2 / +7.1 (sign-off; flat +7.8, bound +4.0)
+     - 0
+     - 0
+     - 33,008 partition and 19,723 top cells
