@@ -187,3 +187,78 @@ that give figures (``--only design,structure,size,placement,grid,routing,power,s
 constrained``): partition setup +36.1 ps at SS and hold +9.2 ps at FF, 41.303 mW; top setup +82.3 ps and
 hold +7.1 ps, 221.47 mW with its partitions.
 
+Energy per cycle
+----------------
+
+Standard-cell power at TT on sign-off's workload, as energy per core cycle (power times the period,
+leakage apart in mW), against 1.1's: the partition from the working checkout's sign-off runs of
+``prc_partition_r11`` and ``prc_partition_1ghz``, the top from the run of ``prc_top_r11`` on the completed
+views (runs/views-2) and the grade top's record run (``flow/energy_per_cycle.py``; ``make energy-1ghz`` runs
+the same comparison in the release). Classes under 0.01 pJ are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - partition 850 MHz
+     - partition 1 GHz
+     - top 850 MHz
+     - top 1 GHz
+   * - logic
+     - 1.619 pJ
+     - 1.475 pJ (-8.9%)
+     - 0.769 pJ
+     - 0.731 pJ (-4.9%)
+   * - flops
+     - 3.543
+     - 3.336 (-5.8%)
+     - 3.328
+     - 3.252 (-2.3%)
+   * - clock tree
+     - 1.917
+     - 1.937 (+1.1%)
+     - 1.725
+     - 1.586 (-8.1%)
+   * - slew and capacitance repair
+     - 0.542
+     - 0.465 (-14.2%)
+     - 0.665
+     - 0.755 (+13.6%)
+   * - setup buffering
+     - 0.165
+     - 0.214 (+29.7%)
+     - 0.115
+     - 0.295 (+156%)
+   * - hold buffers
+     - 0.016
+     - 0.018 (+14.4%)
+     - 0.017
+     - 0.025 (+50.2%)
+   * - standard cells
+     - 7.915
+     - 7.588 (-4.1%)
+     - 7.098
+     - 7.113 (+0.2%)
+   * - leakage, standard cells
+     - 0.034 mW
+     - 0.057 mW
+     - 0.024 mW
+     - 0.045 mW
+
+Causes of the classes over 10%:
+
+- Setup buffering, partition +30% and top +156%: the grade's repairs work under the crosstalk bound, the
+  top with 50 ps in hand, and buffer the long paths out of the partitions and to the ports, many in SLVT
+  (the top's setup buffers leak ten times 1.1's).
+- Hold buffers, +14% and +50%: the repairs keep hold at FF with each net's coupling at none, which makes
+  early paths faster than the nominal wires that 1.1 repaired on (1,369 against 1,021 in the partition,
+  1,365 against 1,116 at the top).
+- Slew and capacitance repair, partition -14%: the netlist synthesized at 1.000 ns drives its loads with
+  larger cells, so the repair buffers fewer nets (1,204 against 1,353); top +14%: more nets buffered
+  (2,019 against 1,737) where the repairs under the bound sized drivers down behind new buffers.
+- Classes of a few thousandths of a pJ (scan output buffers, the partitions' clock delay cells, rebuilt
+  logic at the top) move by more than 10% but add up to under 0.01 pJ.
+
+Logic and flops take less energy per cycle at 1 GHz: the bench's workload runs the same cycles, and the
+AHB side, whose clock stays at 4 ns, sees fewer of its cycles per core cycle. SLVT doubles the
+standard cells' leakage, which stays under 1% of their power at TT.
