@@ -259,6 +259,7 @@ Causes of the classes over 10%:
 - Classes of a few thousandths of a pJ (scan output buffers, the partitions' clock delay cells, rebuilt
   logic at the top) move by more than 10% but add up to under 0.01 pJ.
 
-Logic and flops take less energy per cycle at 1 GHz: the bench's workload runs the same cycles, and the
-AHB side, whose clock stays at 4 ns, sees fewer of its cycles per core cycle. SLVT doubles the
-standard cells' leakage, which stays under 1% of their power at TT.
+Logic and flops take 2 to 9% less energy per cycle at 1 GHz. The workload does the same work in more core
+cycles (103,814 against 95,531, since the AHB side keeps its 4 ns clock and the core waits more cycles for
+it), so each cycle carries less activity. SLVT doubles the standard cells' leakage, which stays under 1%
+of their power at TT.
