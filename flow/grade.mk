@@ -366,3 +366,13 @@ energy-1ghz: $(R11_TOP)/final.odb $(R11_PARTITION_VIEWS)
 check-energy-case:
 	$(call expect_case_fault,python3 flow/energy_per_cycle.py 10 tests/cases/power_classes_torn.log:1.176 \
 		tests/cases/power_classes_torn.log:1.0,energy_torn,ENERGY FAIL: tests/cases/power_classes_torn.log: unparsed line,$(POWER_CLASSES)/cases)
+
+# Pictures of both routed grade levels, copied into doc/images
+.PHONY: grade-pictures
+grade-pictures: $(GRADE_PARTITION)/final.odb $(GRADE_TOP)/final.odb
+	QT_QPA_PLATFORM=offscreen CELL_LEF="$(GRADE_CELL_LEF)" LAYOUT_DEF=$(GRADE_PARTITION)/final.def \
+	LAYOUT_IMAGE=$(GRADE_PARTITION)/final.png $(LAYOUT_VIEW) flow/picture.tcl > $(GRADE_PARTITION)/logs/final_picture.log
+	QT_QPA_PLATFORM=offscreen CELL_LEF="$(GRADE_CELL_LEF)" LAYOUT_DEF=$(GRADE_TOP)/final.def LAYOUT_IMAGE=$(GRADE_TOP)/final.png \
+	BLOCK_LEFS=$(GRADE_PARTITION)/prc_partition.lef $(LAYOUT_VIEW) flow/picture.tcl > $(GRADE_TOP)/logs/final_picture.log
+	convert $(GRADE_PARTITION)/final.png -resize 800x800 doc/images/partition_1ghz.png
+	convert $(GRADE_TOP)/final.png -resize 1000x1000 doc/images/top_1ghz.png
