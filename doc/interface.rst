@@ -21,7 +21,7 @@ Top-level ports
      - in
      - 1
      -
-     - core clock, 850 MHz
+     - core clock, 850 MHz (1 GHz in the 1 GHz grade)
    * - ``rst_n``
      - in
      - 1
@@ -145,7 +145,7 @@ after a core reset is complete. Between passes ``wt_valid`` is low for at least 
 a bound pass takes effect at the next pass. A swap before the pass is bound (``wt_valid`` still low)
 gives the new set.
 
-The beamformer must end each pass that it has begun within 14,000 ``clk`` cycles (16.5 us), counted
+The beamformer must end each pass that it has begun within 14,000 ``clk`` cycles (16.5 us at 850 MHz, 14.0 us at 1 GHz), counted
 from the cycle in which ``wt_valid`` rises with word 0. The next frame's computation waits for a pass bound to the set that it will overwrite,
 so this bound keeps the turnaround within 30 us. A longer stall stretches the turnaround of the frame
 that waits by the excess, and loses no data.
@@ -292,7 +292,7 @@ release on a ``clk`` edge. ``test_mode`` bypasses the synchronizer. ``ahb_hreset
    * - both resets
      - both of the above.
 
-Either reset must be held low for at least 16 ``hclk`` cycles (64 ns, 55 ``clk`` cycles), with both
+Either reset must be held low for at least 16 ``hclk`` cycles (64 ns, 55 ``clk`` cycles at 850 MHz and 64 at 1 GHz), with both
 clocks running. That covers
 the core synchronizer and its two further flops (4 ``clk`` cycles), the two-flop synchronizers that carry
 each domain's reset state to the other (2 cycles of the receiving clock), and the three-flop event and
