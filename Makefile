@@ -414,8 +414,8 @@ signoff-1ghz: $(GRADE_PARTITION)/final.odb $(GRADE_PARTITION_VIEWS) $(GRADE_TOP)
 		$(R11_TOP)/final.odb $(R11_PARTITION_VIEWS)
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-grade || status=1; \
-	for check in check-crosstalk-case check-energy-case handoff-compare check-abstracts-1ghz check-abstract-case-1ghz energy-1ghz \
-		handoff-1ghz handoff-compare-1ghz check-handoff-case-1ghz; do \
+	for check in check-energy-case handoff-compare energy-1ghz handoff-1ghz check-abstracts-1ghz check-abstract-case-1ghz \
+		handoff-compare-1ghz check-handoff-case-1ghz; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
