@@ -184,11 +184,16 @@ block for the same place in the chip:
   Crossings). The SDC of each mode in the hand-off gives them.
 - Cycle counts are those of the 850 MHz grade, since the RTL is the same. The read-out window of 14,000
   cycles is 14.0 us, and the bench's workload turnaround is 9,280 cycles (9.28 us).
-- The netlists are synthesized again at 1.000 ns and use SLVT cells (9.7% of the partition's cells, 5.4%
-  of the top's in the working build, runs/grade-2). Flops and clock buffers are LVT.
+- The netlists are synthesized again at 1.000 ns and use SLVT cells (9.7% of the partition's cells and
+  6.4% of the top's, runs/release-7). Flops and clock buffers are LVT.
 - Sign-off times no coupling between wires. The project's own bound (``make crosstalk-timing``: flat timing
   with each coupling capacitance counted twice at SS and not at all at FF) holds on every functional path
   and for hold; one scan-input path in func mode, which func never selects, misses it (runs/grade-2).
+- Power and IR (runs/release-7, sign-off at TT on its workload, memories at their 1 GHz figures): the
+  grade's top draws 221.47 mW with its partitions against the 850 MHz grade's 189.59 mW, one partition
+  41.30 mW against 35.43 mW, all from the one VDD and VSS pair. Static IR drop reads 2.12% (VDD) and
+  2.14% (VSS) at the top and 0.28% and 0.30% in the partition, 2.41% and 2.44% per rail together,
+  within 3% (850 MHz grade: 2.27% and 2.50%).
 - The grade's partition views take their clock-to-output tables under that bound (late at twice the
   coupling, early at none), so the top and its models read the paths out of the partitions at least as
   slow, for setup, and as fast, for hold, as crosstalk can make them.

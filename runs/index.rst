@@ -313,3 +313,12 @@ says otherwise. Hold is not timed before the clock tree.
      - 0
      - 0
      - 33,008 partition and 19,723 top cells
+   * - `release-7 <release-7.rst>`_
+     - ``8f2a50a``, ``7dcf0ab``
+     - release 1.2, clean clones: ``signoff-850`` and ``signoff-1ghz`` at the release bars, all four configurations SIGNOFF PASS, every own check, proofs, unit benches, both grades' hand-off views, 1.0 layouts and 1.1's partition byte for byte
+     - +64.5 / +195.2 (850 MHz), +36.1 / +82.3 (1 GHz)
+     - 0
+     - +8.7 / +2.8 (850 MHz), +9.2 / +7.1 (1 GHz)
+     - 0
+     - 0
+     - 31,597 / 19,050 and 33,008 / 19,723 cells
