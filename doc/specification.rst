@@ -662,6 +662,13 @@ The plan, from the path record:
      - 1.1's top drop scaled to 1 GHz reaches 2.56% on VSS, whose bumps meet one M9 strap each
      - M8 and M9 straps at an 8 um pitch, so that every 16 um pad meets two straps of its net
 
+Building the grade added three steps to the crosstalk row, each for a cause that runs/grade-2 records:
+each routed level is repaired a second time on its own extraction, the top keeps 50 ps of setup under the
+bound since flat timing finds the port budgets' reference register inside a partition, and the partition
+views' clock-to-output tables are timed under the bound (late at 2, early at 0) while their checks stay
+nominal. With them the grade meets the bound at SS and FF in func and shift, and its top drops 2.12% and
+2.14% on VDD and VSS.
+
 Accuracy
 --------
 
