@@ -18,7 +18,7 @@ net) and at none at FF (switching with it), the capture clock at the same factor
 checks on 15 nets that the timer's wire capacitance is ground plus factor times coupling, and fails if the
 factor did not take. Neither SPEF holds a supply net, so no coupling to a supply is doubled. It is seen to
 fail on an extraction in which the coupling of the three most coupled nets of its own worst path is
-tripled (``make check-crosstalk-case``: -543 ps).
+tripled (``make check-crosstalk-case``: -543 ps on the 1.1 layouts, -89.0 ps on 36 ends on the grade's).
 
 The first complete grade build, whose repairs saw nominal wires, met flat timing but not the bound:
 
