@@ -253,7 +253,9 @@ history depth before ``CTRL.PRED_EN`` is applied.
 The counters are 32 bits and wrap.
 
 ``STATUS``, ``FRAME_COUNT``, ``DROP_COUNT`` and ``TURNAROUND`` show the core's state with a lag of at most
-16 ``hclk`` cycles, and ``IRQ_STATUS`` bits are set within 16 ``hclk`` cycles of their event. While the
+16 ``hclk`` cycles, through an AHB reset as well, and ``IRQ_STATUS`` bits are set within 16 ``hclk`` cycles
+of their event. An event in the 16 ``hclk`` cycles before a core reset, or during an AHB reset, may set no
+bit; an AHB reset clears the bits of earlier events in any case. While the
 core is in reset, ``STATUS`` reads ``CORE_RESET`` = 1 and every other field 0, and ``FRAME_COUNT``,
 ``DROP_COUNT`` and ``TURNAROUND`` read 0. ``ALPHA`` and ``CTRL.PRED_EN`` are copied to the core once per good frame, after its last beat. A
 write that lands after the copy applies to the next frame.
@@ -286,7 +288,9 @@ release on a ``clk`` edge. ``test_mode`` bypasses the synchronizer. ``ahb_hreset
        that is waiting ends with ERROR; a tap write has then either happened in full or not at all.
    * - AHB reset alone
      - AHB registers return to their reset values and ``ahb_irq`` falls. A tap access in flight is
-       dropped: the row holds its old value or the written one. The core keeps running. A configuration
+       dropped: the row holds its old value or the written one. The core keeps running. ``STATUS``,
+       ``FRAME_COUNT``, ``DROP_COUNT`` and ``TURNAROUND`` go on showing the core's state, and ``TAP_DATA``
+       accesses are served from the first cycle after the reset. A configuration
        copy that the AHB reset cancels is completed with the last values copied, or with the reset values
        if there were none, and the frame is computed with them.
    * - both resets

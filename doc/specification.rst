@@ -277,8 +277,12 @@ held at 0, and the raw reset reaches only the synchronizer's clear pins. ``ahb_h
 synchronously to ``hclk`` and a slave with its own synchronizer would miss a transfer in the first cycle
 after reset. It is timed as an AHB input.
 
-Each domain holds its end of every crossing in reset while its own reset or the synchronized reset of the
-other domain is asserted. Held data is not reset, and a request that is dropped leaves nothing written.
+Each domain holds its end of the configuration and tap crossings in reset while its own reset or the
+synchronized reset of the other domain is asserted. The status crossing follows the core reset alone: its
+core end is held in reset by the core reset, and its AHB end, with the status copies, by the core reset
+synchronized into ``hclk``. That synchronizer is not cleared by the AHB reset, so an AHB reset alone
+leaves the AHB side's knowledge of the core's state, and the copies of its status and counters, as they
+were. Held data is not reset, and a request that is dropped leaves nothing written.
 What each reset alone does at the ports is given in the Interface page, section "Clocks and resets".
 
 The minimum length of either reset is 16 ``hclk`` cycles (64 ns, 55 ``clk`` cycles). We derive it from
@@ -326,7 +330,8 @@ a signal enters a clock at an arbitrary phase.
      - 3 ``clk``
      - 3.5 ns
    * -
-     - core end cleared; a tap access already on the partition's tap port is finished there and not acknowledged
+     - core end of the configuration and tap crossings cleared; a tap access already on the partition's
+       tap port is finished there and not acknowledged
      - 2 ``clk``
      - 2.4 ns
    * -

@@ -63,10 +63,14 @@ module prc_ahb_slave (
 
     phase_t phase;
 
-    // this end of every crossing is held clear while either domain is in reset
+    // this end of the configuration and tap crossings is held clear while either domain is in reset;
+    // this end of the status crossing and the status copies only while the core is, so that an AHB
+    // reset alone leaves them showing the core's state
     logic cross_clear;
+    logic status_clear;
 
     assign cross_clear = ~hresetn | ~core_up;
+    assign status_clear = ~core_up;
 
     // synchronizers
     logic config_request_sync;
@@ -95,7 +99,7 @@ module prc_ahb_slave (
         .STAGES (3)
     ) u_status_toggle_sync (
         .clk   (hclk),
-        .clear (cross_clear),
+        .clear (status_clear),
         .d     (status_toggle),
         .q     (status_toggle_sync)
     );
@@ -171,11 +175,11 @@ module prc_ahb_slave (
     logic [31:0]  turnaround_next;
     logic [4:0]   core_status_next;
 
-    assign capture = ~cross_clear & (status_toggle_sync != status_return);
-    assign frame_count_next = cross_clear ? 32'd0 : (capture ? snapshot[31:0] : frame_count);
-    assign drop_count_next = cross_clear ? 32'd0 : (capture ? snapshot[63:32] : drop_count);
-    assign turnaround_next = cross_clear ? 32'd0 : (capture ? snapshot[95:64] : turnaround);
-    assign core_status_next = cross_clear ? 5'd0 : (capture ? snapshot[100:96] : core_status);
+    assign capture = ~status_clear & (status_toggle_sync != status_return);
+    assign frame_count_next = status_clear ? 32'd0 : (capture ? snapshot[31:0] : frame_count);
+    assign drop_count_next = status_clear ? 32'd0 : (capture ? snapshot[63:32] : drop_count);
+    assign turnaround_next = status_clear ? 32'd0 : (capture ? snapshot[95:64] : turnaround);
+    assign core_status_next = status_clear ? 5'd0 : (capture ? snapshot[100:96] : core_status);
 
     always_ff @(posedge hclk) begin
         frame_count <= frame_count_next;
@@ -185,7 +189,7 @@ module prc_ahb_slave (
     end
 
     always_ff @(posedge hclk) begin
-        if (cross_clear) begin
+        if (status_clear) begin
             status_return <= 1'b0;
         end else begin
             status_return <= status_toggle_sync;

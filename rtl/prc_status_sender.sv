@@ -42,7 +42,7 @@ module prc_status_sender (
         end
     end
 
-    // toggle and events not yet sent, cleared at this end of the crossing by either reset
+    // toggle and events not yet sent, cleared at this end of the crossing by the core reset
     always_ff @(posedge clk) begin
         if (cross_clear) begin
             status_toggle <= 1'b0;

@@ -57,16 +57,19 @@ module prc_top (
         .q     (ahb_up)
     );
 
+    // the core's reset state is not cleared by the AHB reset, so the AHB side knows it from the first
+    // cycle after an AHB reset alone
     prc_sync #(
         .STAGES (2)
     ) u_core_state_sync (
         .clk   (hclk),
-        .clear (~ahb_hresetn),
+        .clear (1'b0),
         .d     (core_rst_n),
         .q     (core_up)
     );
 
-    // the core end of every crossing is held clear while either domain is in reset
+    // the core end of the configuration and tap crossings is held clear while either domain is in
+    // reset; the core end of the status crossing only while the core is
     logic core_cross_clear;
 
     assign core_cross_clear = ~core_rst_n | ~ahb_up;
@@ -303,7 +306,7 @@ module prc_top (
 
     prc_status_sender u_status_sender (
         .clk           (clk),
-        .cross_clear   (core_cross_clear),
+        .cross_clear   (~core_rst_n),
         .frame_count   (frame_count),
         .drop_count    (drop_count),
         .turnaround    (turnaround),
