@@ -218,10 +218,11 @@ scale 2^-14, and the final shift of 11 takes ``W * S`` from 2^-26 to 2^-15.
 Operating range and accuracy
 ----------------------------
 
-The group normalization keeps the error of ``Y`` below -50 dB of a unit-power column for channel RMS
-levels from 2^-6 to 2^-1 of full scale. Below 2^-6 the predicted channel itself, rounded to 2^-14
-before the normalization, keeps too few bits, and the error rises by about 6 dB for each halving of the
-level (-38 dB at 2^-8). The fixed formats after ``G`` are sized for ``alpha`` up to about the mean Gram
+With ``alpha`` near the mean Gram diagonal the error of ``Y`` is below -50 dB of a unit-power column
+for channel RMS levels from 2^-6 to 2^-2 of full scale and about -49 dB at 2^-1. With ``alpha`` = 0 an
+ill-conditioned group can have a much larger error, so no bound is given there. Below 2^-6 the predicted
+channel itself, rounded to 2^-14 before the normalization, keeps too few bits, and the error rises by
+about 6 dB for each halving of the level (-38 dB at 2^-8). The fixed formats after ``G`` are sized for ``alpha`` up to about the mean Gram
 diagonal. Outside that range intermediate values saturate, which is defined and matched by the model
 but no longer tracks the double-precision result. The measured figures are in the specification's
 accuracy section.

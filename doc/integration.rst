@@ -66,7 +66,8 @@ Clocks
 The two clocks are asynchronous and no phase relation is assumed. The SoC's jitter and the skew to the
 block's clock pins must fit within the uncertainties above. Both clocks must run while either reset is
 held, because the resets are cleared and released by clocked logic and their minimum length is counted in
-clock cycles.
+clock cycles. ``hclk`` may stop outside a reset; a frame's configuration copy, and with it its computation
+and swap, waits until it runs.
 
 Resets
 ------
@@ -93,8 +94,8 @@ input. The two resets are independent. Either may be applied alone in mid-traffi
 page, section "Clocks and resets", gives the outcome of each. With ``test_mode`` high, ``rst_n`` reaches
 the core flops directly, so the tester controls the core reset during shift.
 
-After a core reset, ``snd_ready`` stays low for 8 ``clk`` cycles, and no readout pass begins until the
-first weight set is complete.
+After a core reset, ``snd_ready`` stays low for 8 ``clk`` cycles after the core leaves reset (4 cycles
+after ``rst_n`` rises), and no readout pass begins until the first weight set is complete.
 
 Handshakes
 ----------
@@ -112,7 +113,8 @@ Handshakes
    * - weight output
      - zero
      - ``wt_ready`` acts on the output registers in the same cycle. A pass starts when the beamformer raises
-       ``wt_ready``, and ``wt_valid`` rises with word 0 two to four cycles later. Passes are separated by
+       ``wt_ready``, and ``wt_valid`` rises with word 0 in the fourth cycle after the first cycle with
+       ``wt_ready`` high. Passes are separated by
        at least one idle cycle
    * - AHB-Lite registers
      - zero wait states

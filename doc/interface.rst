@@ -114,8 +114,10 @@ the history depth, so the next two good frames are computed without prediction a
 
 ``snd_ready`` is low
 
-* while the core is in reset and for 8 cycles after the core reset is released,
-* from the last beat of a good frame until every partition has finished that frame's computation,
+* while the core is in reset and for 8 cycles after the core leaves reset (4 cycles after ``rst_n``
+  rises),
+* from the last beat of a good frame until every partition has finished that frame's computation (at
+  the latest 4 cycles after the swap),
 * while a partition cannot take another beat.
 
 Because ``snd_ready`` is a register that the ``snd_`` pins do not feed, it also falls for single cycles
@@ -141,7 +143,7 @@ set that is active when it reads word 0. A swap that falls in those cycles is he
 next pass begins with the first cycle after it in which ``wt_ready`` is high. ``wt_ready`` also enables
 the bank reads in the same cycle, so that the readout streams one word a cycle through its two-entry skid
 buffer. No pass begins before the first set
-after a core reset is complete. Between passes ``wt_valid`` is low for at least one cycle. A swap during
+after a core reset is complete, and ``wt_ready`` while no set is valid begins no pass. Between passes ``wt_valid`` is low for at least one cycle. A swap during
 a bound pass takes effect at the next pass. A swap before the pass is bound (``wt_valid`` still low)
 gives the new set.
 
@@ -155,7 +157,8 @@ Turnaround
 
 The turnaround of a frame is the number of ``clk`` cycles from the transfer of its last sounding beat
 to the swap that makes its weights active. ``TURNAROUND`` holds the last value. With the beamformer
-within its bound it is at most 25,500 cycles.
+within its bound it is at most 25,500 cycles. A pass whose first ``wt_ready`` cycle comes ``TURNAROUND``
+cycles or more after the cycle that transfers the last beat gets the new set.
 
 AHB-Lite slave
 --------------
@@ -170,8 +173,9 @@ Accesses to ``TAP_DATA`` reach a partition's taps memory over a request and ackn
 ``ahb_hreadyout`` is low from the first data-phase cycle until the access completes, because the address
 and control are decoded ahead of the ``ahb_hreadyout`` register. The access then ends with OKAY, or
 with the two-cycle ERROR response if the core is in reset when the access is decoded or enters reset
-before it completes. ``ERROR_COUNT`` counts every ERROR response. ``ahb_hrdata`` changes only during the data phase
-of a read, and holds its value in every other cycle.
+before it completes. An access decoded in the first 5 ``hclk`` cycles after ``rst_n`` rises may still end
+with ERROR. While the core runs, a ``TAP_DATA`` access completes within 20 ``hclk`` cycles. ``ERROR_COUNT`` counts every ERROR response. ``ahb_hrdata`` changes only during the data phase
+of a read and in the AHB reset, which clears it to 0.
 
 Register map
 ~~~~~~~~~~~~
@@ -249,16 +253,18 @@ Register map
 
 ``ahb_irq`` is high while any enabled ``IRQ_STATUS`` bit is set, from the cycle in which the bit first
 reads 1. ``STATUS.BUSY`` is high from the last beat of a good frame to its swap. ``STATUS.DEPTH`` shows the
-history depth before ``CTRL.PRED_EN`` is applied.
-The counters are 32 bits and wrap.
+history depth before ``CTRL.PRED_EN`` is applied. A core reset makes set A active with no set valid, so
+the first swap after it makes B active.
+The counters are 32 bits and wrap. Bits outside the fields read 0 and ignore writes.
 
 ``STATUS``, ``FRAME_COUNT``, ``DROP_COUNT`` and ``TURNAROUND`` show the core's state with a lag of at most
 16 ``hclk`` cycles, through an AHB reset as well, and ``IRQ_STATUS`` bits are set within 16 ``hclk`` cycles
 of their event. An event in the 16 ``hclk`` cycles before a core reset, or during an AHB reset, may set no
 bit; an AHB reset clears the bits of earlier events in any case. While the
 core is in reset, ``STATUS`` reads ``CORE_RESET`` = 1 and every other field 0, and ``FRAME_COUNT``,
-``DROP_COUNT`` and ``TURNAROUND`` read 0. ``ALPHA`` and ``CTRL.PRED_EN`` are copied to the core once per good frame, after its last beat. A
-write that lands after the copy applies to the next frame.
+``DROP_COUNT`` and ``TURNAROUND`` read 0. ``ALPHA`` and ``CTRL.PRED_EN`` are copied to the core once per good frame, after its last beat. The
+copy is taken within 8 ``hclk`` cycles after the last beat. A write that lands after the copy applies to
+the next frame.
 
 Taps memory
 ~~~~~~~~~~~
@@ -338,7 +344,7 @@ Partition ports
 
 The partition ``prc_partition`` sits four times in the top. Its ports run only on ``clk``. Every input
 and output is registered inside the partition, and ``rst_n`` is the synchronized core reset, used
-synchronously.
+synchronously. ``rst_n`` must stay low for at least 16 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -423,15 +429,17 @@ of the history memory ``ch_index[9:8]``. Slots rotate 0, 1, 2 over good frames, 
 ``s``, ``H1`` is in slot ``(s + 2) mod 3`` and ``H2`` in ``(s + 1) mod 3``.
 
 ``ctl_slot``, ``ctl_depth`` and ``ctl_alpha`` are valid in the cycle of ``ctl_start`` and are captured
-there. ``ctl_busy`` is high from the second cycle after ``ctl_start`` until the cycle after the frame's
-last ``wr_`` transfer. The top ignores ``ctl_busy`` for three cycles after ``ctl_start``, and never pulses
+there. ``ctl_busy`` is high from the second cycle after ``ctl_start`` and low from the cycle after the
+frame's last ``wr_`` transfer. The top ignores ``ctl_busy`` for three cycles after ``ctl_start``, and never pulses
 ``ctl_start`` while ``ctl_busy`` is high. The partition sends the 256 halves of its 32 groups in group
 order, each group's users in order, half 0 before half 1.
 
 A taps access is held on ``tap_valid`` with its fields stable until the cycle after ``tap_ready``.
-``tap_ready`` is high for one cycle per access, and ``tap_rdata`` carries the lane in that cycle (for a
-write, the lane's new value). The partition starts no further access until it has seen ``tap_valid``
-low. A core reset drops an access that has not written its row.
+``tap_ready`` is high for one cycle per access, at most 10 cycles after the first cycle of ``tap_valid``,
+and ``tap_rdata`` carries the lane in that cycle (for a write, the lane's new value). The partition starts
+no further access until it has seen ``tap_valid`` low. A core reset drops an access that has not written
+its row. When a reset cuts an access, the requester keeps ``tap_write``, ``tap_addr`` and ``tap_wdata``
+stable through the first cycle in which ``rst_n`` is low.
 
 Memories
 --------

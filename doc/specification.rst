@@ -204,8 +204,8 @@ Clocks and modes
      - 8 ps
 
 The two clocks are asynchronous in both modes. Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0,
-and mode ``shift`` holds both at 1. Each mode is timed at SS (0.63 V, 100 C, maximum RC) and FF (minimum
-RC), with 5% on-chip variation on cells and wires. The memories have a typical view only. Their delays
+and mode ``shift`` holds both at 1. Each mode is timed at SS (0.63 V, 100 C) and FF, both with the kit's
+one set of extraction rules (nominal RC), with 5% on-chip variation on cells and wires. The memories have a typical view only. Their delays
 are derated by 10% instead, and every figure that rests on them is an estimate. The partition has only
 ``clk``.
 
@@ -726,6 +726,8 @@ up to about 1.2 dB.
 Below 2^-6 the error grows because the predicted channel is rounded before the group normalization.
 At full scale with heavy loading it grows because groups with a part of 0.5 or more keep ``e`` = 0, and
 the inverse Gram matrix then holds only 7 to 8 significant bits. For rank-deficient channels with
-``alpha`` = 0 (levels 2^-5 to 2^-2), a zero user's column is exactly zero and the other users stay within
-37 LSB (-61.4 dB) of the three-user solution; with two equal users the others stay within 36 LSB; with
+``alpha`` = 0 (levels 2^-5 to 2^-2), a zero user's column is exactly zero. The largest errors of the other
+users against the three-user solution seen in this sample were 37 LSB (-61.4 dB) with a zero user and 36
+LSB with two equal users; they are no bound, since in 256 groups of the same kinds one part of another
+user was 46 LSB off with a zero user and 50 LSB off with two equal users. With
 users in proportion 1/2, ``Q`` saturated in every group and the other users were off by up to 2,753 LSB.
