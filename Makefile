@@ -373,16 +373,18 @@ check-ir-case:
 	mkdir -p $(CHECK_PARTITION)/cases
 	$(call expect_fault,python3 flow/ir_budget.py $(IR_CASES) 3,ir_over_budget,IR BUDGET FAIL)
 
-# Sign-off of release 1.2 from a clean checkout, in two parts that the README names, each of which runs
+# Sign-off of release 1.3 from a clean checkout, in two parts that the README names, each of which runs
 # whole and fails on any failure. SIGNOFF_FLAGS=--release applies the release bars.
-# signoff-850: the 850 MHz grade, both levels laid out again on the updated kit from the frozen netlists
-# with the completed partition views, sign-off's whole run on each (the partition before its top, since the
-# top's levels check reads its verdict), the project's own checks on that build with their bad inputs, both
-# abstracts against 1.0's, the power of each level by class against the 1.0 ECO build's, the mutant proofs,
-# the hand-off views with their comparison against flat timing, the unit benches, and 1.0's layouts and
-# 1.1's partition rebuilt byte for byte.
-# signoff-1ghz: the 1 GHz grade (flow/grade.mk), its sign-off and checks, its abstracts against 1.1's, its
-# energy per cycle against 1.1's and its hand-off views.
+# signoff-850: the 850 MHz grade, both levels laid out on the updated kit with the completed partition
+# views (the partition from 1.0's netlist, the top from the netlist of this RTL), sign-off's whole run on
+# each (the partition before its top, since the top's levels check reads its verdict), the project's own
+# checks on that build with their bad inputs, 1.1's partition byte for byte, both abstracts against 1.2's,
+# the power of each level by class, the mutant proofs, the hand-off views with their comparison against
+# flat timing, and the unit benches. The comparisons with 1.0's layouts and its ECO build run at release
+# 1.2's commit, since the top's RTL has changed since (README, section "Release 1.3").
+# signoff-1ghz: the 1 GHz grade (flow/grade.mk), its sign-off and checks, its partition against 1.2's byte
+# for byte, its abstracts against the 850 MHz grade's, its energy per cycle against the 850 MHz grade's and
+# its hand-off views.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 R11_CHECKS = CHECK_PARTITION=$(R11_PARTITION) CHECK_TOP=$(R11_TOP) IR_PARTITION_REPORT=$(SIGNOFF_OUT)/prc_partition_r11/report.json \
@@ -404,18 +406,19 @@ signoff-850: $(R11_PARTITION)/final.odb $(R11_PARTITION_VIEWS) $(R11_TOP)/final.
 		$(MAKE) --no-print-directory $$check $(R11_CHECKS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-banned ECO_NETLISTS="$(R11_PARTITION)/final.v $(R11_TOP)/final.v" || status=1; \
-	for check in release-1.0-layouts release-1.1-partition check-eco-cases baseline-power power-classes check-power-case handoff \
-		handoff-compare check-handoff-case handoff-compare-1.0 check-abstracts check-abstract-case mutant-proofs check-proof-cases \
-		unit-benches check-unit-mutants partition-checks check-partition-mutants; do \
+	for check in release-1.1-partition check-eco-cases handoff handoff-compare check-handoff-case release-1.2-abstracts \
+		mutant-proofs check-proof-cases unit-benches check-unit-mutants partition-checks \
+		check-partition-mutants; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
+	$(MAKE) --no-print-directory power-classes check-power-case POWER_LEVELS="$(R11_POWER_LEVELS)" || status=1; \
 	exit $$status
 signoff-1ghz: $(GRADE_PARTITION)/final.odb $(GRADE_PARTITION_VIEWS) $(GRADE_TOP)/final.odb signoff/prc_top_1ghz.bumps.toml \
 		$(R11_TOP)/final.odb $(R11_PARTITION_VIEWS)
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-grade || status=1; \
-	for check in check-energy-case handoff-compare energy-1ghz handoff-1ghz check-abstracts-1ghz check-abstract-case-1ghz \
-		handoff-compare-1ghz check-handoff-case-1ghz; do \
+	for check in release-1.2-partition-1ghz check-energy-case handoff-compare energy-1ghz handoff-1ghz check-abstracts-1ghz \
+		check-abstract-case-1ghz handoff-compare-1ghz check-handoff-case-1ghz; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -437,12 +440,18 @@ signoff-1.0: $(PARTITION)/final.odb $(PARTITION_VIEWS) $(TOP)/final.odb signoff/
 	done; \
 	exit $$status
 
-# Final layouts of 1.0 rebuilt from this commit against those of its release run, byte for byte, and the
-# partition of 1.1, which release 1.2 keeps
+# Final layouts of 1.0 rebuilt against those of its release run, byte for byte (at release 1.2's commit
+# 7dcf0ab: the top's RTL has changed since), the partition of 1.1, which releases 1.2 and 1.3 keep, and
+# the 850 MHz abstracts of both levels and the 1 GHz partition against 1.2's, which the top's RTL change
+# must leave as they were
 release-1.0-layouts: $(PARTITION)/final.def $(TOP)/final.def $(ECO_PARTITION)/final.def $(ECO_TOP)/final.def
 	md5sum -c runs/release-1.0.md5
 release-1.1-partition: $(R11_PARTITION)/final.def
 	md5sum -c runs/release-1.1.md5
+release-1.2-abstracts:
+	md5sum -c runs/release-1.2-abstracts.md5
+release-1.2-partition-1ghz: $(GRADE_PARTITION)/final.def
+	md5sum -c runs/release-1.2-1ghz.md5
 
 # Checks on the placed partition: constraints, macros and supplies; floorplan and scan targets
 check-place check-floorplan: $(PARTITION)/place.odb

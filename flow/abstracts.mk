@@ -14,6 +14,8 @@ POWER_PARTITION_R11 ?= build/signoff/prc_partition_r11/power/instances.tsv
 POWER_TOP_R11 ?= build/signoff/prc_top_r11/power/instances.tsv
 POWER_LEVELS ?= prc_partition_eco:$(POWER_PARTITION_ECO) prc_top_eco:$(POWER_TOP_ECO) \
 	prc_partition_r11:$(POWER_PARTITION_R11) prc_top_r11:$(POWER_TOP_R11)
+# The 850 MHz levels alone, whose 1.0 base is taken from release 1.2's run
+R11_POWER_LEVELS = prc_partition_r11:$(POWER_PARTITION_R11) prc_top_r11:$(POWER_TOP_R11)
 POWER_CLASSES = build/power-classes
 
 .PHONY: check-abstracts check-abstract-case power-classes check-power-case

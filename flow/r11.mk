@@ -1,5 +1,6 @@
-# Release 1.1: both levels laid out again from the frozen netlists on the updated kit, from the floorplan
-# on, with the same outlines, pins, macros and supply layers as release 1.0. The stage scripts are those
+# Release 1.1: both levels laid out again from the netlists of the 1.0 flow's synthesis on the updated kit,
+# from the floorplan on, with the same outlines, pins, macros and supply layers as release 1.0. Release 1.3
+# lays the top out from the netlist of its changed RTL (README, section "RTL freeze"). The stage scripts are those
 # of the frozen build; the settings below are where the two builds differ.
 
 R11 = build/r11
@@ -43,7 +44,7 @@ r11-partition: $(R11_PARTITION)/final.odb $(R11_PARTITION_VIEWS)
 r11-place: $(R11_PARTITION)/place.odb
 r11-top-place: $(R11_TOP)/place.odb
 
-# The frozen netlists: synthesis is not run again
+# The netlists of the 1.0 flow's synthesis, which is not run again here
 $(R11_PARTITION)/synth.v: $(PARTITION)/synth.v
 	mkdir -p $(@D)/logs
 	cp $< $@
