@@ -72,19 +72,19 @@ prc_top,timed_endpoints,25271
 prc_top,wire_length_um,502718
 prc_top_1ghz,bench_cycles,103814
 prc_top_1ghz,bench_turnaround_cycles,9280
-prc_top_1ghz,cell_area_um2,3121.08
+prc_top_1ghz,cell_area_um2,3057.41
 prc_top_1ghz,core_area_um2,103799
 prc_top_1ghz,die_area_um2,103799
 prc_top_1ghz,excepted_endpoints,845
 prc_top_1ghz,exceptions,9
-prc_top_1ghz,hold_slack_ns,0.007063
+prc_top_1ghz,hold_slack_ns,0.007307
 prc_top_1ghz,max_delays_ns,9.8
 prc_top_1ghz,period_ns,1
-prc_top_1ghz,power_mw,221.472
-prc_top_1ghz,setup_slack_ns,0.082301
-prc_top_1ghz,synth_cells,13674
+prc_top_1ghz,power_mw,221.605
+prc_top_1ghz,setup_slack_ns,0.097218
+prc_top_1ghz,synth_cells,13778
 prc_top_1ghz,timed_endpoints,25271
-prc_top_1ghz,wire_length_um,460095
+prc_top_1ghz,wire_length_um,470683
 prc_top_eco,bench_cycles,95531
 prc_top_eco,bench_turnaround_cycles,9287
 prc_top_eco,cell_area_um2,3843.86
@@ -102,16 +102,16 @@ prc_top_eco,timed_endpoints,25271
 prc_top_eco,wire_length_um,502735
 prc_top_r11,bench_cycles,95531
 prc_top_r11,bench_turnaround_cycles,9287
-prc_top_r11,cell_area_um2,2988.45
+prc_top_r11,cell_area_um2,2988.87
 prc_top_r11,core_area_um2,103799
 prc_top_r11,die_area_um2,103799
 prc_top_r11,excepted_endpoints,845
 prc_top_r11,exceptions,9
-prc_top_r11,hold_slack_ns,0.002786
+prc_top_r11,hold_slack_ns,0.005346
 prc_top_r11,max_delays_ns,10.68
 prc_top_r11,period_ns,1.176
-prc_top_r11,power_mw,189.52
-prc_top_r11,setup_slack_ns,0.19517
-prc_top_r11,synth_cells,13670
+prc_top_r11,power_mw,189.455
+prc_top_r11,setup_slack_ns,0.193912
+prc_top_r11,synth_cells,13725
 prc_top_r11,timed_endpoints,25271
-prc_top_r11,wire_length_um,455288
+prc_top_r11,wire_length_um,453189
