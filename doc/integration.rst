@@ -163,13 +163,13 @@ Release 1.1 replaces 1.0 in the chip without a change to its integration:
 - The partitions' views are written from the 1.1 partition and have the 1.0 pins; a top that reads 1.0's
   partition views cannot be mixed with 1.1's partition layout.
 
-Release 1.2 and the 1 GHz grade
--------------------------------
+The 1 GHz grade
+---------------
 
-Release 1.2 holds two speed grades of the block. The 850 MHz grade stays the shipping database: its
-partition is 1.1's layout byte for byte, and its top is laid out again on partition views whose tables are
-completed on their full axes (runs/views-2), so its top layout, netlist, parasitics and models are new while
-its abstracts, pins and integration are those of 1.1. The 1 GHz grade is a second database of the same
+Since release 1.2 the block has two speed grades. The 850 MHz grade stays the shipping database: its
+partition is 1.1's layout byte for byte, and its top is laid out on partition views whose tables are
+completed on their full axes (runs/views-2), from the changed RTL since 1.3, while its abstracts, pins and
+integration are those of 1.1. The 1 GHz grade is a second database of the same
 block for the same place in the chip:
 
 - Outline, signal pins (shapes, layers and order), macro placement and bumps are those of 1.1, and the
@@ -187,12 +187,12 @@ block for the same place in the chip:
 - Cycle counts are those of the 850 MHz grade, since the RTL is the same. The read-out window of 14,000
   cycles is 14.0 us, and the bench's workload turnaround is 9,280 cycles (9.28 us).
 - The netlists are synthesized again at 1.000 ns and use SLVT cells (9.7% of the partition's cells and
-  6.4% of the top's, runs/release-7). Flops and clock buffers are LVT.
+  3.8% of the top's, runs/release-8). Flops and clock buffers are LVT.
 - Sign-off times no coupling between wires. The project's own bound (``make crosstalk-timing``: flat timing
-  with each coupling capacitance counted twice at SS and not at all at FF) holds on every functional path
-  and for hold; one scan-input path in func mode, which func never selects, misses it (runs/grade-2).
-- Power and IR (runs/release-7, sign-off at TT on its workload, memories at their 1 GHz figures): the
-  grade's top draws 221.47 mW with its partitions against the 850 MHz grade's 189.59 mW, one partition
+  with each coupling capacitance counted twice at SS and not at all at FF) holds on every path in func and
+  shift, setup +10.8 ps and hold +4.0 ps (runs/release-8).
+- Power and IR (runs/release-8, sign-off at TT on its workload, memories at their 1 GHz figures): the
+  grade's top draws 221.60 mW with its partitions against the 850 MHz grade's 189.45 mW, one partition
   41.30 mW against 35.43 mW, all from the one VDD and VSS pair. Static IR drop reads 2.12% (VDD) and
   2.14% (VSS) at the top and 0.28% and 0.30% in the partition, 2.41% and 2.44% per rail together,
   within 3% (850 MHz grade: 2.27% and 2.50%).
@@ -200,13 +200,38 @@ block for the same place in the chip:
   coupling, early at none), so the top and its models read the paths out of the partitions at least as
   slow, for setup, and as fast, for hold, as crosstalk can make them.
 
+Changes for chip integration from 1.2 to 1.3
+--------------------------------------------
+
+Release 1.3 changes the top's RTL in one place, the reach of the AHB reset, and lays out the tops of both
+grades again:
+
+- An AHB reset alone no longer clears the register slave's knowledge of the core's state: ``STATUS``,
+  ``FRAME_COUNT``, ``DROP_COUNT`` and ``TURNAROUND`` go on showing the core through it, and ``TAP_DATA`` is
+  served from the first cycle after it (Interface page, sections "Clocks and resets" and "Register
+  map"). In 1.2, ``TAP_DATA`` ended with ERROR and those registers read the core as in reset for several
+  ``hclk`` cycles after an AHB reset alone. Software that waits for ``STATUS.CORE_RESET`` to read 0 after an
+  AHB reset now finds it 0 at once. Everything else that the AHB reset clears is as before.
+- Both grades' partitions are 1.2's layouts byte for byte, with the same views and models.
+- Both grades' tops are synthesized and laid out again from the changed RTL, so their layouts, netlists,
+  parasitics, timing models and reports are new. Outline, pins, macro placement, bumps and the supply mesh
+  are those of 1.2: the 850 MHz abstracts of both levels equal 1.2's byte for byte
+  (runs/release-1.2-abstracts.md5), and the 1 GHz grade's abstracts differ from the 850 MHz grade's as in
+  1.2 (above).
+- Timing at the tops' pins moves with the new layouts, and the timing models give the new arcs. At the
+  release bars (runs/release-8) the 850 MHz top reads setup +193.9 ps at SS and hold +5.3 ps at FF (1.2:
+  +195.2 and +2.8 ps), the 1 GHz top +97.2 and +7.3 ps (1.2: +82.3 and +7.1 ps). The 850 MHz top's
+  standard cells take 5.920 mW at TT (1.2: 6.060 mW); with its partitions the 850 MHz top draws 189.45 mW
+  (1.2: 189.59 mW) and the 1 GHz top 221.60 mW (1.2: 221.47 mW). Static IR drop per rail is that of 1.2 to 0.01%.
+
 Views delivered
 ---------------
 
-``make handoff`` writes release 1.1's views into ``build/handoff-r11`` from a clean checkout, after ``make
-signoff`` has built the 1.1 layouts and signed them off (``make handoff-1.0`` writes release 1.0's views
-from its ECO build into ``build/handoff``). They describe the 1.1 build on the updated kit (M2 to M5
-capacitance raised by 12%, the banned SLVT cells unusable).
+``make handoff`` writes the 850 MHz grade's views into ``build/handoff-r11`` from a clean checkout, after
+``make signoff-850`` has built its layouts and signed them off, and ``make handoff-1ghz`` those of the 1 GHz
+grade (``make handoff-1.0``, at release 1.2's commit ``7dcf0ab``, writes release 1.0's views from its ECO
+build into ``build/handoff``). They describe builds on the updated kit (M2 to M5 capacitance raised by 12%,
+the banned SLVT cells unusable).
 
 .. list-table::
    :header-rows: 1
@@ -243,7 +268,7 @@ capacitance raised by 12%, the banned SLVT cells unusable).
      - written from the project's constraints with the mode set
    * - ``reports/prc_partition_r11``, ``reports/prc_top_r11``
      - sign-off's timing reports for each mode and corner, its IR drop per rail and its figures
-     - copied from the sign-off runs of the 1.1 build
+     - copied from the sign-off runs of the build
 
 The timing models keep the 5% derates, so a model's arcs are no faster than the partition's own flat
 timing. The top reads each partition pin from them within 0.2 ps of flat timing on register paths

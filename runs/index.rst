@@ -322,3 +322,21 @@ says otherwise. Hold is not timed before the clock tree.
      - 0
      - 0
      - 31,597 / 19,050 and 33,008 / 19,723 cells
+   * - `ahb-reset-1 <ahb-reset-1.rst>`_
+     - ``bd735d3``, ``049ebff``
+     - the AHB reset's reach mended in the top's RTL; the bench before and after at both grades; both tops laid out again, the partitions and 850 MHz abstracts equal to 1.2's; the partitions' sign-off and the tops' record runs
+     - +64.5 / +193.9 (850 MHz), +36.1 / +97.2 (1 GHz)
+     - 0
+     - +8.7 / +5.3 (850 MHz), +9.2 / +7.3 (1 GHz)
+     - not read
+     - not run on the tops (partitions 0)
+     - 31,597 / 19,184 and 33,008 / 19,247 cells
+   * - `release-8 <release-8.rst>`_
+     - ``049ebff``
+     - release 1.3, clean clones: ``signoff-850`` and ``signoff-1ghz`` at the release bars, all four configurations SIGNOFF PASS, every own check, proofs, unit benches, both grades' hand-off views, 1.1's partition, 1.2's 1 GHz partition and 850 MHz abstracts byte for byte
+     - +64.5 / +193.9 (850 MHz), +36.1 / +97.2 (1 GHz)
+     - 0
+     - +8.7 / +5.3 (850 MHz), +9.2 / +7.3 (1 GHz)
+     - not read
+     - 0
+     - 31,597 / 19,184 and 33,008 / 19,247 cells
